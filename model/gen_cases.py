@@ -1,0 +1,475 @@
+import argparse
+import os
+import shutil
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lde_model as lde  # noqa: E402
+
+NORMAL_GAP = 800
+OVERRUN_GAP = 3
+
+
+# ring writes
+
+def geometry_writes(width, height):
+    return [(lde.WIDTH, width), (lde.HEIGHT, height & 0xFF), (lde.HEIGHT + 1, height >> 8)]
+
+
+def word_writes(address, value):
+    return [(address, value & 0xFF), (address + 1, value >> 8)]
+
+
+def knot_writes(base, knots, junk=0):
+    writes = []
+    for k, value in enumerate(knots):
+        writes += [(base + 2 * k, value & 0xFF), (base + 2 * k + 1, (value >> 8) | junk)]
+    return writes
+
+
+def gamma_knots(power, starts, top):
+    return [min(top, round(top * (b / starts[16]) ** power)) for b in starts]
+
+
+UPDATE = [(lde.UPDATE, 1)]
+
+
+# content
+
+def render(width, height, frame, background, objects, seed):
+    rng = np.random.default_rng(seed)
+    x = np.arange(32 * width)[None, :] / (32 * width)
+    y = np.arange(height)[:, None] / height
+    image = np.zeros((height, 32 * width, 3))
+    for channel in range(3):
+        low, dx, dy, ripple = background[channel]
+        image[:, :, channel] = low + dx * x + dy * y \
+            + ripple * np.sin(6.0 * x + 4.0 * y + 0.7 * frame + channel)
+    image += rng.normal(0.0, 6.0, image.shape)
+    px = np.arange(32 * width)[None, :]
+    py = np.arange(height)[:, None]
+    for cx, cy, vx, vy, radius, color in objects:
+        ox = cx + vx * frame
+        oy = cy + vy * frame
+        distance = np.sqrt((px - ox) ** 2 + (py - oy) ** 2)
+        weight = np.clip((radius - distance) / 3.0, 0.0, 1.0)[:, :, None]
+        image = image * (1 - weight) + np.asarray(color)[None, None, :] * weight
+    return np.clip(np.rint(image), 0, 1023).astype(np.int64)
+
+
+DAY = [(260, 300, 90, 60), (230, 120, 220, 50), (300, -150, 160, 40)]
+NIGHT = [(30, 40, 20, 12), (25, 20, 40, 10), (45, 30, 10, 15)]
+
+
+def lamps(width, height, seed, count):
+    rng = np.random.default_rng(seed)
+    objects = []
+    for _ in range(count):
+        objects.append((rng.uniform(0, 32 * width), rng.uniform(0, height),
+                        rng.uniform(-14, 14), rng.uniform(-6, 6), rng.uniform(5, 14),
+                        (rng.integers(700, 1024), rng.integers(600, 1024),
+                         rng.integers(500, 1024))))
+    return objects
+
+
+def to_clocks(image, lanes):
+    return image.reshape(-1, lanes, 3)
+
+
+# vector fields
+
+def vector_word(dy, dx):
+    return ((dy & 0xFF) << 8) | (dx & 0xFF)
+
+
+def field_words(seed, special=None, count=lde.FIELD_WORDS):
+    rng = np.random.default_rng(seed)
+    words = []
+    for region in range(count):
+        if special and region in special:
+            dy, dx = special[region]
+        else:
+            dy, dx = (int(v) for v in rng.integers(-2, 3, 2))
+        word = vector_word(dy, dx)
+        if word == lde.FIELD_MARKER:
+            raise ValueError('vector collides with the field marker')
+        words.append(word)
+    return words
+
+
+def field(seed, special=None):
+    return [lde.FIELD_MARKER] + field_words(seed, special)
+
+
+# case definitions
+
+def frame_spec(image, lanes, kind=0, gap=NORMAL_GAP, writes=(), vectors=(), cut=0,
+               surplus=None):
+    clocks = to_clocks(image, lanes)
+    if cut:
+        clocks = clocks[:cut]
+    if surplus is not None:
+        clocks = np.concatenate([clocks, surplus])
+    return {'kind': kind, 'gap': gap, 'cut': cut,
+            'surplus': 0 if surplus is None else len(surplus),
+            'clocks': clocks, 'writes': list(writes), 'vectors': list(vectors)}
+
+
+def case_workload():
+    lanes, width, height = 4, 5, 66
+    objects = lamps(width, height, 11, 5)
+    night = lamps(width, height, 12, 2)
+    region_motion = {0: (0, -1), 1: (1, 0)}
+    frames = []
+    for f in range(5):
+        if f < 3:
+            image = render(width, height, f, DAY, objects, 100 + f)
+        else:
+            image = render(width, height, f, NIGHT, night, 100 + f)
+        writes = []
+        if f == 0:
+            writes = geometry_writes(width, height) + [(lde.CONTROL, 0x03)] + UPDATE
+        if f == 2:
+            writes = knot_writes(lde.DECODE_KNOT, gamma_knots(2.4, lde.DECODE_START, 65535)) \
+                + knot_writes(lde.FRONT_KNOT, gamma_knots(1 / 2.4, lde.FRONT_START, 4092)) \
+                + UPDATE
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
+                                 writes=writes, vectors=field(200 + f, region_motion)))
+    return lanes, frames
+
+
+def case_reset_frames():
+    lanes, width, height = 4, 4, 64
+    objects = lamps(width, height, 21, 3)
+    frames = []
+    for f in range(3):
+        image = render(width, height, f, DAY, objects, 300 + f)
+        writes = geometry_writes(width, height) + UPDATE if f == 0 else []
+        vectors = field(310, {0: (1, 1)}) if f == 1 else []
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
+                                 writes=writes, vectors=vectors))
+    return lanes, frames
+
+
+def case_idle():
+    lanes, width, height = 4, 4, 64
+    objects = lamps(width, height, 31, 4)
+    kinds = [0, 0, 2, 0, 3]
+    frames = []
+    for f, kind in enumerate(kinds):
+        image = render(width, height, f, DAY, objects, 400 + f)
+        writes = []
+        if f == 0:
+            writes = geometry_writes(width, height) + UPDATE
+        if f == 2:
+            writes = knot_writes(lde.BACK_KNOT, gamma_knots(1 / 2.0, lde.BACK_START, 4092)) \
+                + UPDATE
+        gap = 64 if f == 0 else NORMAL_GAP
+        if kind in (2, 3):
+            gap = 2 * (height * 32 * width // lanes + NORMAL_GAP)
+        frames.append(frame_spec(image, lanes, kind=kind, gap=gap, writes=writes))
+    return lanes, frames
+
+
+def case_mv_edges():
+    lanes, width, height = 4, 5, 130
+    objects = lamps(width, height, 41, 8)
+    beyond = {0: (-128, -128), 1: (1, 1), 30: (-4, 1), 31: (127, -4)}
+    frames = []
+    for f in range(6):
+        image = render(width, height, f, DAY, objects, 500 + f)
+        writes = []
+        if f == 0:
+            writes = geometry_writes(width, height) + [(lde.CONTROL, 0x03)] + UPDATE
+            vectors = field_words(510, count=20)
+        elif f == 1:
+            vectors = [lde.FIELD_MARKER] + field_words(511, count=50) + field(512, beyond) \
+                + field_words(513, count=7)
+        elif f == 2:
+            vectors = field_words(514, {0: (2, 2), 1: (-1, -1)})
+        elif f == 3:
+            vectors = [lde.FIELD_MARKER] + field_words(515, {0: (3, -3), 1: (-3, 3)}, count=300)
+        elif f == 4:
+            writes = [(lde.CONTROL, 0x01)] + UPDATE
+            vectors = field(516, {0: (4, 4), 1: (-4, -4), 30: (-4, 4), 31: (-4, -4)})
+        else:
+            writes = [(lde.CONTROL, 0x03)] + UPDATE
+            vectors = field(517, beyond)
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
+                                 writes=writes, vectors=vectors))
+    return lanes, frames
+
+
+def case_overrun():
+    lanes, width, height = 4, 4, 64
+    objects = lamps(width, height, 51, 4)
+    kinds = [0, 0, 1, 0, 0]
+    frames = []
+    for f, kind in enumerate(kinds):
+        image = render(width, height, f, DAY, objects, 600 + f)
+        writes = geometry_writes(width, height) + [(lde.CONTROL, 0x03)] + UPDATE if f == 0 else []
+        gap = {0: 64, 1: NORMAL_GAP}.get(f, NORMAL_GAP)
+        if kind == 1:
+            gap = OVERRUN_GAP
+        frames.append(frame_spec(image, lanes, kind=kind, gap=gap, writes=writes,
+                                 vectors=field(610 + f, {0: (0, 1), 1: (0, -1)})))
+    return lanes, frames
+
+
+def case_geometry():
+    lanes, width, height = 4, 4, 64
+    objects = lamps(width, height, 61, 4)
+    rng = np.random.default_rng(62)
+    frames = []
+    for f in range(5):
+        image = render(width, height, f, DAY, objects, 700 + f)
+        writes = []
+        if f == 0:
+            writes = geometry_writes(width, height + 1) + word_writes(lde.MIN_LEVEL, 0) + UPDATE
+        if f == 1:
+            writes = [(lde.CONTROL, 0x00)] + UPDATE
+        if f == 2:
+            writes = [(lde.CONTROL, 0x01)] + UPDATE
+        surplus = rng.integers(0, 1024, (40, lanes, 3)) if f == 1 else None
+        cut = 1000 if f == 2 else 0
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
+                                 writes=writes, cut=cut, surplus=surplus))
+    return lanes, frames
+
+
+def levels_image(width, height, pattern):
+    image = np.zeros((height, 32 * width, 3), dtype=np.int64)
+    x = np.arange(32 * width)
+    ramp = (x * 64) // (32 * width)
+    if pattern == 'split':
+        image[:, :16 * width] = 120
+        image[:, :16 * width, 1] = 90
+        image[:, 16 * width:] = 1023
+        image[40:48, :] = ramp[None, :, None]
+    elif pattern == 'black':
+        image[:] = (x % 21)[None, :, None]
+    elif pattern == 'dark_ramp':
+        image[:height // 2] = ramp[None, :, None]
+        image[height // 2:] = ((x * 151) // (32 * width))[None, :, None]
+        image[:, :, 2] = image[:, :, 2] // 2
+    elif pattern == 'white':
+        image[:] = 1023
+    elif pattern == 'white_ramp':
+        image[:height // 2] = 1023
+        image[height // 2:] = ramp[None, :, None]
+    return image
+
+
+def case_levels():
+    lanes, width, height = 4, 4, 64
+    patterns = ['split', 'black', 'dark_ramp', 'white', 'white_ramp']
+    frames = []
+    for f, pattern in enumerate(patterns):
+        writes = geometry_writes(width, height) + word_writes(lde.MIN_LEVEL, 64) + UPDATE \
+            if f == 0 else []
+        frames.append(frame_spec(levels_image(width, height, pattern), lanes,
+                                 gap=64 if f == 0 else NORMAL_GAP, writes=writes))
+    return lanes, frames
+
+
+def case_update():
+    lanes, width, height = 4, 4, 64
+    rng = np.random.default_rng(71)
+    frames = []
+    for f in range(5):
+        objects = [(30 + 10 * f, 20, 0, 0, 12, (1023, 1000, 900))] if f in (1, 2) else []
+        objects += [(90, 45, 3, 0, 10, (900, 1023, 700))]
+        if f >= 3:
+            objects += [(20, 50, 0, 0, 8, (1023, 300, 300))]
+        image = render(width, height, f, DAY, objects, 800 + f)
+        if f == 0:
+            writes = geometry_writes(width, height) + [(lde.CONTROL, 0x03), (lde.HOLD, 0xF2),
+                                                       (lde.ATTACK, 128)] \
+                + knot_writes(lde.FRONT_KNOT, lde.RESET_GAMMA_KNOTS, junk=0xF0) + UPDATE
+        elif f == 1:
+            writes = [(lde.ATTACK, 255), (lde.RELEASE, 128)] + word_writes(lde.CUT_THRESHOLD, 1) \
+                + UPDATE
+        elif f == 2:
+            writes = [(lde.BLUR + k, c) for k, c in enumerate([96, 64, 48, 32, 16])] \
+                + [(lde.HOLD, 0)] + word_writes(lde.CUT_THRESHOLD, 0xFFF) + UPDATE \
+                + [(lde.RELEASE, 8)]
+        elif f == 3:
+            writes = [(lde.BLUR + k, c) for k, c in enumerate([128, 48, 16, 0, 0])] \
+                + [(0x0025, 0x5A), (0x0200, 0x33)]
+        else:
+            writes = knot_writes(lde.DECODE_KNOT, gamma_knots(2.0, lde.DECODE_START, 65535)) \
+                + knot_writes(lde.FRONT_KNOT, gamma_knots(1 / 2.0, lde.FRONT_START, 4092)) \
+                + knot_writes(lde.BACK_KNOT, gamma_knots(1 / 2.6, lde.BACK_START, 4092)) \
+                + UPDATE
+        vectors = field(int(rng.integers(1000)), {0: (0, 1), 1: (0, -1)})
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
+                                 writes=writes, vectors=vectors))
+    return lanes, frames
+
+
+def case_lanes2():
+    lanes, width, height = 2, 4, 64
+    objects = lamps(width, height, 91, 4)
+    frames = []
+    for f in range(4):
+        image = render(width, height, f, DAY, objects, 900 + f)
+        writes = []
+        if f == 0:
+            writes = geometry_writes(width, height) + [(lde.CONTROL, 0x03)] + UPDATE
+        if f == 2:
+            writes = knot_writes(lde.BACK_KNOT, gamma_knots(1 / 2.0, lde.BACK_START, 4092)) \
+                + UPDATE
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP, writes=writes,
+                                 vectors=field(910 + f, {0: (1, 0), 1: (-1, 1)})))
+    return lanes, frames
+
+
+CASES = {
+    'workload': case_workload,
+    'reset_frames': case_reset_frames,
+    'idle': case_idle,
+    'mv_edges': case_mv_edges,
+    'overrun': case_overrun,
+    'geometry': case_geometry,
+    'levels': case_levels,
+    'update': case_update,
+    'lanes2': case_lanes2,
+}
+
+
+# output
+
+def hex_lines(values, bits):
+    digits = (bits + 3) // 4
+    return ''.join(f'{int(v):0{digits}x}\n' for v in values)
+
+
+def write_case(directory, name):
+    lanes, frames = CASES[name]()
+    model, fronts, backs = lde.run_case(lanes, frames)
+    width = model.settings.width
+    height = model.settings.height
+
+    pixels = []
+    for spec in frames:
+        for i, clock in enumerate(spec['clocks']):
+            word = 1 if i == 0 else 0
+            for lane in reversed(range(lanes)):
+                r, g, b = (int(c) for c in clock[lane])
+                word = (word << 30) | (r << 20) | (g << 10) | b
+            pixels.append(word)
+
+    frame_words = [(spec['kind'] << 56) | (spec['gap'] << 32) | (spec['cut'] << 16)
+                   | spec['surplus'] for spec in frames]
+    ring = [(f << 24) | (address << 8) | data
+            for f, spec in enumerate(frames) for address, data in spec['writes']]
+    vectors = [(f << 16) | word for f, spec in enumerate(frames) for word in spec['vectors']]
+    info = [lanes, width, height, len(frames), len(pixels), len(fronts), len(backs), len(ring)]
+
+    path = os.path.join(directory, name)
+    os.makedirs(path, exist_ok=True)
+    files = {
+        'info.hex': hex_lines(info, 32),
+        'frames.hex': hex_lines(frame_words, 64),
+        'pix.hex': hex_lines(pixels, 1 + 30 * lanes),
+        'ring.hex': hex_lines(ring, 32),
+        'mv.hex': hex_lines(vectors, 24),
+        'front.hex': hex_lines(fronts, 1 + 30 * lanes),
+        'back.hex': hex_lines(backs, 11),
+    }
+    for file_name, text in files.items():
+        with open(os.path.join(path, file_name), 'w') as handle:
+            handle.write(text)
+
+    print(f'{name}: LANES {lanes}, W {width}, H {height}, {len(frames)} frames, '
+          f'{len(pixels)} pixel words, {len(fronts)} front words, {len(backs)} back words, '
+          f'{len(ring)} ring words, {len(vectors)} vector words')
+    for entry in model.log:
+        notes = []
+        for key in ('safe', 'overrun', 'cut_short', 'scene_cut', 'forced_cut', 'vectors_used'):
+            if entry.get(key):
+                notes.append(key)
+        if not entry['enable']:
+            notes.append('disabled')
+        if entry['surplus']:
+            notes.append(f"surplus {entry['surplus']}")
+        if 'sum' in entry:
+            notes.append(f"sum {entry['sum']}")
+        print(f"  frame {entry['frame']}: front {entry['front']}, back {entry['back']}, "
+              + ', '.join(notes))
+    print(f'  frame count {model.frame_count}, overrun count {model.overrun_count}, '
+          f'geometry errors {model.geometry_errors}, write rejected {int(model.write_rejected)}')
+    return model
+
+
+README = """Test cases
+==========
+
+The folders here are generated by the reference model and must not be edited by hand.
+They are rebuilt with::
+
+    python3 model/gen_cases.py
+
+which writes every case from fixed seeds, so a rerun gives identical files. Each folder
+holds the files that the testbench reads with ``$readmemh``: ``info.hex``, ``frames.hex``,
+``pix.hex``, ``ring.hex``, ``mv.hex``, ``front.hex`` and ``back.hex``. The generator also
+prints, for each frame, whether it is safe, overrun or cut short, whether a scene cut
+followed, and its front and back word counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - Content
+   * - ``workload``
+     - Moving bright objects on a smooth background with vectors in every frame, new decode
+       and front tables before frame 2 and a scene cut after frame 3.
+   * - ``reset_frames``
+     - Reset values except the geometry. Frame 0 is safe and frame 1 shows its map.
+   * - ``idle``
+     - Frame 2 follows idle with new back tables loaded while idle, and frame 4 follows a
+       display-off cycle. Both are safe frames followed by a scene cut.
+   * - ``mv_edges``
+     - Vectors at and beyond every map edge in four regions, words before the first
+       marker, a restarted field, extra words, a field without marker, a short field and
+       vector enable off.
+   * - ``overrun``
+     - Frame 2 starts three clocks after frame 1 ends. Frame 3 shows the map of frame 1.
+   * - ``geometry``
+     - An odd height that the block rounds down, a minimum level of 0, surplus clocks
+       after frame 1, frame 2 cut short after 1000 clocks, and the enable bit clear in
+       frame 1.
+   * - ``levels``
+     - A minimum level of 64 with dark, black, white and dark-ramp fields.
+   * - ``update``
+     - Attack, release, hold, threshold, blur and table changes between frames, a
+       saturating blur, a write taken without ``UPDATE``, a write rejected while an
+       update is pending, and writes to reserved and unmapped addresses.
+   * - ``lanes2``
+     - Two lanes, so each back row goes out whole in the even line.
+
+The expected outputs assume that a display-off cycle writes ``CONTROL`` as last written
+with bit 2 set, then as last written, each followed by ``UPDATE``, and that every vector
+word tagged for a frame is taken before that frame's last valid clock.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      '..', 'tests', 'cases'))
+    parser.add_argument('cases', nargs='*', default=list(CASES))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.cases:
+        shutil.rmtree(os.path.join(args.out, name), ignore_errors=True)
+        write_case(args.out, name)
+    with open(os.path.join(args.out, 'README.rst'), 'w') as handle:
+        handle.write(README)
+
+
+if __name__ == '__main__':
+    main()
