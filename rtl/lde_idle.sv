@@ -1,0 +1,138 @@
+module lde_idle (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic rx_valid,
+  input  logic frame_start,
+  input  logic display_off,
+  input  logic lanes_busy,
+  input  logic map_busy,
+
+  output logic idle_req,
+  output logic idle,
+  output logic gate_enable,
+  output logic awake
+);
+
+  localparam int COUNT_BITS = 23;
+  localparam logic [COUNT_BITS-1:0] DEFAULT_PERIOD = 23'h400000;
+  localparam logic [COUNT_BITS-1:0] COUNT_MAX = 23'h7fffff;
+  localparam logic [3:0] DRAIN_CLOCKS = 4'd15;
+
+  typedef enum logic [1:0] {
+    RUN = 2'd0,
+    DRAIN = 2'd1,
+    SLEEP = 2'd2
+  } idle_state_t;
+
+  idle_state_t state;
+  idle_state_t state_next;
+  logic input_seen;
+  logic display_off_before;
+  logic [COUNT_BITS-1:0] since_start;
+  logic [COUNT_BITS-1:0] period;
+  logic [COUNT_BITS-1:0] quiet;
+  logic [COUNT_BITS-1:0] limit;
+  logic [1:0] starts;
+  logic [3:0] drain_count;
+  logic quiet_too_long;
+  logic drained;
+  logic wake;
+
+  // input valid sampler, on the ungated clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_seen <= 1'b0;
+      display_off_before <= 1'b0;
+    end else begin
+      input_seen <= rx_valid;
+      display_off_before <= display_off;
+    end
+  end
+
+  // frame period between the last two frame starts taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= '0;
+      period <= DEFAULT_PERIOD;
+      starts <= 2'd0;
+    end else if (state == SLEEP) begin
+      since_start <= '0;
+      starts <= 2'd0;
+    end else if (frame_start) begin
+      since_start <= COUNT_BITS'(1);
+      period <= since_start;
+      starts <= (starts == 2'd2) ? 2'd2 : starts + 2'd1;
+    end else if (since_start != COUNT_MAX) begin
+      since_start <= since_start + COUNT_BITS'(1);
+    end
+  end
+
+  assign limit = (starts == 2'd2) ? period : DEFAULT_PERIOD;
+
+  // clocks without valid input
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else if (input_seen | (state == SLEEP)) begin
+      quiet <= '0;
+    end else if (quiet != COUNT_MAX) begin
+      quiet <= quiet + COUNT_BITS'(1);
+    end
+  end
+
+  assign quiet_too_long = (quiet >= limit);
+
+  // the drain waits a few clocks past the lanes so that the last pooled write can start the passes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= 4'd0;
+    end else if ((state != DRAIN) | lanes_busy | map_busy) begin
+      drain_count <= 4'd0;
+    end else if (drain_count != DRAIN_CLOCKS) begin
+      drain_count <= drain_count + 4'd1;
+    end
+  end
+
+  assign drained = (drain_count == DRAIN_CLOCKS);
+  assign wake = ~display_off & (input_seen | display_off_before);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      RUN: begin
+        if (display_off | quiet_too_long) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (drained) begin
+          state_next = SLEEP;
+        end
+      end
+      SLEEP: begin
+        if (wake) begin
+          state_next = RUN;
+        end
+      end
+      default: state_next = RUN;
+    endcase
+  end
+
+  // the root gate closes one clock after idle rises, so the datapath takes one edge with idle set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= RUN;
+      gate_enable <= 1'b1;
+      awake <= 1'b0;
+    end else begin
+      state <= state_next;
+      gate_enable <= (state != SLEEP);
+      awake <= (state != SLEEP) & (state_next != SLEEP);
+    end
+  end
+
+  assign idle_req = (state != RUN);
+  assign idle = (state == SLEEP);
+
+endmodule
