@@ -1,0 +1,40 @@
+lassign $argv netlist
+set sources [lrange $argv 1 end]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# slow corner, macros last
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef -library $sram/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# the slow gate sg13g2_slgcp_1 stays free, since it is the only gate with a test enable
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_thread_count 8
+
+# registers stay as written, so that the sign-off's register match holds
+set_register_policy keep
+set_keep_registers
+
+# inferred clock gates
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 10
+
+read_rtl -top lde -parameter LANES=4 {*}$sources
+read_sdc -read_dir /opt/signoff constraints/lde_func.sdc
+
+synthesize
+write_netlist $netlist
+
+report_design_area
+report_cell_usage -flat
+report_checks -path_count 20 -group_path_count 20 -format end
+report_wns
+report_tns

@@ -1,0 +1,6 @@
+# synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# layout, run by the stock flow in place of OpenROAD
+PNR_EXE = /usr/local/bin/laypnr
+PNR_RUN = $(PNR_EXE) -exit
