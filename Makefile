@@ -1,0 +1,67 @@
+include tools/tools.mk
+
+BUILD ?= build/lde
+RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+FUNC_SDC := constraints/lde_func.sdc
+PICTURE := doc/layout_placed.png
+
+ORFS_WORK := $(abspath $(BUILD))/orfs
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/lde/base
+STAMPS := $(BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE)
+WRITE_DEF = ODB=$(1) DEF=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1
+
+SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FUNC_SDC) tools/tools.mk flow/config.mk flow/floorplan.tcl \
+  flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/place.tcl
+
+.PHONY: synth floorplan place picture FORCE
+synth: $(BUILD)/synth.odb
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+picture: $(PICTURE)
+
+# a stage reruns only when the content of its inputs changes
+define stamp
+@mkdir -p $(@D)
+@{ for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; echo '$(RTL)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	mkdir -p $(BUILD)
+	$(SYNTH_RUN) $@ $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep -E "FLOW-040|^wns|^tns" $(BUILD)/synth.log
+
+$(BUILD)/synth.odb: $(BUILD)/synth.v
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_synth.odb $@
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha | $(BUILD)/synth.odb
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+	$(call WRITE_DEF,$@,$(BUILD)/floorplan.def)
+
+$(BUILD)/place.odb: $(STAMPS)/place.sha
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $@
+	$(call WRITE_DEF,$@,$(BUILD)/place.def)
+	ODB=$@ $(PNR_RUN) flow/timing.tcl > $(BUILD)/place_timing.rpt 2>&1
+	grep -E "^(wns|tns|worst)" $(BUILD)/place_timing.rpt
+
+$(PICTURE): $(BUILD)/place.odb flow/picture.tcl
+	DEF=$(BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl

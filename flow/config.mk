@@ -1,0 +1,48 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= $(PROJECT)/build/lde
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# design
+export DESIGN_NAME = lde
+export DESIGN_NICKNAME = lde
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(BUILD)/synth.v
+export SDC_FILE = $(PROJECT)/constraints/lde_func.sdc
+export SCAN_EN_FREE = 1
+export NUM_CORES = 8
+
+# macros and corners
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# floorplan
+export DIE_AREA = 0 0 3120.0 2080.0
+export CORE_AREA = 10.08 11.34 3109.92 2067.66
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/layers.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place.tcl
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
