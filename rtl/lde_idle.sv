@@ -11,6 +11,8 @@ module lde_idle (
   output logic idle_req,
   output logic idle,
   output logic gate_enable,
+  output logic accepting,
+  output logic accepting_next,
   output logic awake
 );
 
@@ -38,6 +40,7 @@ module lde_idle (
   logic quiet_too_long;
   logic drained;
   logic wake;
+  logic gate_open;
 
   // input valid sampler, on the ungated clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +98,8 @@ module lde_idle (
   end
 
   assign drained = (drain_count == DRAIN_CLOCKS);
-  assign wake = ~display_off & (input_seen | display_off_before);
+  // valid input wakes the block in the clock that it arrives, so that the gate passes the edge that registers it
+  assign wake = ~display_off & (rx_valid | display_off_before);
 
   always_comb begin
     state_next = state;
@@ -123,15 +127,19 @@ module lde_idle (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RUN;
-      gate_enable <= 1'b1;
+      gate_open <= 1'b1;
+      accepting <= 1'b0;
       awake <= 1'b0;
     end else begin
       state <= state_next;
-      gate_enable <= (state != SLEEP);
+      gate_open <= (state != SLEEP) | (state_next != SLEEP);
+      accepting <= accepting_next;
       awake <= (state != SLEEP) & (state_next != SLEEP);
     end
   end
 
+  assign gate_enable = gate_open | (state_next != SLEEP);
+  assign accepting_next = (state_next == RUN);
   assign idle_req = (state != RUN);
   assign idle = (state == SLEEP);
 

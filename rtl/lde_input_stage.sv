@@ -15,7 +15,7 @@ module lde_input_stage
   input  logic frame_enable,
   input  logic map_ready,
   input  logic map_busy,
-  input  logic idle_req,
+  input  logic accepting,
 
   output logic in_valid,
   output logic in_frame_start,
@@ -37,7 +37,6 @@ module lde_input_stage
 
   logic valid_q;
   logic frame_start_q;
-  logic accepting;
   logic in_frame;
   logic after_frame;
   logic surplus_counted;
@@ -64,11 +63,9 @@ module lde_input_stage
     if (!rst_n) begin
       valid_q <= 1'b0;
       frame_start_q <= 1'b0;
-      accepting <= 1'b0;
     end else begin
       valid_q <= rx_valid;
       frame_start_q <= rx_frame_start;
-      accepting <= ~idle_req;
     end
   end
 

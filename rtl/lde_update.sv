@@ -6,25 +6,23 @@ module lde_update (
   input  logic request,
   input  logic [2:0] control_register,
   input  logic idle,
-  input  logic frame_start,
+  input  logic accepting_next,
+  input  logic rx_valid,
+  input  logic rx_frame_start,
 
   output logic load,
   output logic acknowledge,
   output logic loaded,
   output logic enable,
   output logic vector_enable,
-  output logic display_off,
-  output logic frame_enable
+  output logic display_off
 );
 
   logic request_seen;
   logic ring_ready;
-  logic frame_taken;
-  logic pending;
-  logic [2:0] control_next;
-  logic request_next;
   logic requested;
-  logic take;
+  logic frame_start_next;
+  logic frame_taken;
 
   // request toggle, cleared with the ring domain
   lde_sync #(.WIDTH(1)) u_request_sync (
@@ -43,33 +41,16 @@ module lde_update (
     end
   end
 
-  // a request is taken into the control staging copy first, so that the frame that loads it knows its enable bit at its first pixel
   assign requested = ring_ready & ((request_seen != acknowledge) | ~loaded);
-  assign take = requested & ~pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-      control_next <= 3'b001;
-      request_next <= 1'b0;
-    end else if (!ring_ready) begin
-      pending <= 1'b0;
-    end else if (take) begin
-      pending <= 1'b1;
-      control_next <= control_register;
-      request_next <= request_seen;
-    end else if (load) begin
-      pending <= 1'b0;
-    end
-  end
-
-  // at once while idle or before the first frame, else with the frame start
-  assign load = requested & pending & (idle | ~frame_taken | frame_start);
+  // the load for a frame start is taken from the port in the clock before the input register, because the lanes read the tables with the first pixel
+  assign frame_start_next = rx_valid & rx_frame_start & accepting_next;
+  assign load = requested & (idle | ~frame_taken | frame_start_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_taken <= 1'b0;
-    end else if (frame_start) begin
+    end else if (frame_start_next) begin
       frame_taken <= 1'b1;
     end
   end
@@ -82,7 +63,7 @@ module lde_update (
     end else if (!ring_ready) begin
       acknowledge <= 1'b0;
     end else if (load) begin
-      acknowledge <= request_next;
+      acknowledge <= request_seen;
       loaded <= 1'b1;
     end
   end
@@ -94,12 +75,10 @@ module lde_update (
       vector_enable <= 1'b0;
       display_off <= 1'b0;
     end else if (load) begin
-      enable <= control_next[0];
-      vector_enable <= control_next[1];
-      display_off <= control_next[2];
+      enable <= control_register[0];
+      vector_enable <= control_register[1];
+      display_off <= control_register[2];
     end
   end
-
-  assign frame_enable = (requested & pending) ? control_next[0] : enable;
 
 endmodule
