@@ -60,6 +60,7 @@ module lde_regfile
   logic [7:0] page;
   logic [7:0] offset;
   logic [4:0] knot;
+  logic [4:0] knot_read;
   logic knot_valid;
   logic high_byte;
   logic [7:0] table_data;
@@ -97,6 +98,7 @@ module lde_regfile
   assign knot = access_address[5:1];
   assign high_byte = access_address[0];
   assign knot_valid = (page == 8'h01) & (knot < 5'(KNOTS));
+  assign knot_read = knot_valid ? knot : 5'd0;
 
   // write rejected while held
   always_ff @(posedge clk) begin
@@ -175,12 +177,12 @@ module lde_regfile
   // read data
   always_comb begin
     case ({offset[7:6], high_byte})
-      3'b000: table_data = decode_knot[knot][7:0];
-      3'b001: table_data = decode_knot[knot][15:8];
-      3'b010: table_data = front_knot[knot][7:0];
-      3'b011: table_data = {4'h0, front_knot[knot][11:8]};
-      3'b100: table_data = back_knot[knot][7:0];
-      3'b101: table_data = {4'h0, back_knot[knot][11:8]};
+      3'b000: table_data = decode_knot[knot_read][7:0];
+      3'b001: table_data = decode_knot[knot_read][15:8];
+      3'b010: table_data = front_knot[knot_read][7:0];
+      3'b011: table_data = {4'h0, front_knot[knot_read][11:8]};
+      3'b100: table_data = back_knot[knot_read][7:0];
+      3'b101: table_data = {4'h0, back_knot[knot_read][11:8]};
       default: table_data = 8'h00;
     endcase
   end
