@@ -124,14 +124,17 @@ module lde_idle (
   end
 
   // the root gate closes one clock after idle rises, so the datapath takes one edge with idle set
+  // idle has a register of its own because it crosses to the ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RUN;
       gate_open <= 1'b1;
       accepting <= 1'b0;
       awake <= 1'b0;
+      idle <= 1'b0;
     end else begin
       state <= state_next;
+      idle <= (state_next == SLEEP);
       gate_open <= (state != SLEEP) | (state_next != SLEEP);
       accepting <= accepting_next;
       awake <= (state != SLEEP) & (state_next != SLEEP);
@@ -141,6 +144,5 @@ module lde_idle (
   assign gate_enable = gate_open | (state_next != SLEEP);
   assign accepting_next = (state_next == RUN);
   assign idle_req = (state != RUN);
-  assign idle = (state == SLEEP);
 
 endmodule
