@@ -55,7 +55,7 @@ module lde_update (
     end
   end
 
-  // acknowledge is the request level; after a ring reset the cleared toggle is taken without a load
+  // the acknowledge is the request level, and after a ring reset the cleared toggle is taken without a load
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
