@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working
+concrete cases through it. Each row below is a fault shown with a failing case, the fix
+taken into the specification, and the test or run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - On a ring of host, A, lde, B, a write for A reaches lde with hop 0 and is executed
+       again, and B overwrites the data of a read for lde.
+     - serious
+     - A node serves a packet only with hop 0 and the acknowledge clear. Acknowledged
+       packets pass unchanged, and only unacknowledged ones are decremented.
+     - ``ring``
+   * - R2
+     - With a minimum level of 64 and a blurred level of 16, the lanes divided by 64 while
+       the back panel showed 16. Coefficients that summed to 256 without the factor 2 gave
+       a gain of 1.625 a pass.
+     - serious
+     - The vertical interpolator clamps to the minimum before the line-buffer write, and
+       both readers use that value. The rule is c0 + 2(c1 + c2 + c3 + c4) = 256, and both
+       blur passes saturate.
+     - ``levels``, ``make model-check``
+   * - R3
+     - Uniform 64-code decode segments made codes 0 to 63 one line, so code 16 decoded
+       5.3 times too bright.
+     - serious
+     - Fixed segment boundaries finer near black (4, 4, 8, 16, 32 codes first). Knots
+       stay programmable.
+     - ``make model-check`` (every code), ``levels`` (dark ramp)
+   * - R4
+     - With display off the root gate closed over the update logic, so clearing display
+       off was never seen and the ring waited for an acknowledge forever.
+     - serious
+     - The update handshake and control shadows run ahead of the root gate. The table
+       shadows have their own gate, enabled by the load.
+     - ``idle``
+   * - R5
+     - The first frame after reset used a blurred map and a filtered map that were never
+       written, and four-state outputs stayed unknown.
+     - serious
+     - The first frame after reset is a safe frame with the back level at full scale,
+       and its passes force a scene cut.
+     - ``reset_core``, the four-state simulation
+   * - R6
+     - A ring reset alone returned the toggle to 0, so the core saw a change and loaded
+       reset values into the running pipeline.
+     - serious
+     - Each reset crosses into the other domain. No load starts while the ring domain is
+       in reset, and after its release the core adopts the toggle's level without loading.
+     - ``reset_ring``, ``reset_min``
+   * - R7
+     - With 2 lanes a back row took 3,840 clocks for 1,920 pixels. With 3 lanes a clock
+       held pixels of two blocks.
+     - serious
+     - LANES is 2 or 4. A back-pixel counter sends one back pixel a valid clock until the
+       row is out.
+     - the two-lane bench (``tests/run_lanes2.sh``)
+   * - R8
+     - A raster-order vertical blur needed nine map rows of flops, 12,960 flops.
+     - minor
+     - The vertical pass runs in column-group order with a window of nine 64-bit words.
+     - the bench's model checks, flop count at synthesis
+
+Two reviewers held that ``back_pixel`` and ``mv_ready`` fail their output budgets once
+insertion delay reaches 3.0 ns. Port delays count from the mean clock arrival at the
+block's registers, so insertion delay cancels and only each port register's offset from
+the mean remains. Sign-off's clock check holds that offset, so no change was made.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The register file was held until the core's first load, which waited for a frame
+       start, so configuration written before video was lost.
+     - serious
+     - The core loads at once when it is idle or has taken no frame start since its
+       reset. Writes during a hold are rejected, acknowledged and reported in ``STATUS``.
+     - ``update``, ``ring``
+   * - S2
+     - An update taken while the root gate was closed acknowledged the load, but the table
+       shadows behind the gate kept their old values.
+     - serious
+     - The table shadows are clocked by their own gate, enabled by the load strobe,
+       ahead of the root gate.
+     - ``idle``, ``update``
+   * - S3
+     - A ring reset one clock before a load let the register file clear while the core
+       captured it.
+     - serious
+     - The register file and toggle clear synchronously two ring clocks after the reset
+       is seen, while the core sees the reset at once and starts no load.
+     - ``reset_min``
+   * - S4
+     - The vector stream had no field marker, so a field taken early or cut by a reset
+       landed in the wrong regions.
+     - serious
+     - A marker word (``16'h8000``, dy of -128 being outside any map) returns the write
+       address to 0. A field is used only when complete.
+     - ``mv_edges``
