@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # floorplan
-export DIE_AREA = 0 0 3120.0 2080.0
-export CORE_AREA = 10.08 11.34 3109.92 2067.66
+export DIE_AREA = 0 0 2954.07 1969.38
+export CORE_AREA = 10.08 11.34 2943.84 1958.04
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
@@ -34,13 +34,16 @@ export MAX_ROUTING_LAYER = Metal5
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/stitch.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/macro_registers.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place.tcl
 export PLACE_DENSITY = 0.70
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+export REMOVE_ABC_BUFFERS = 1
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1

@@ -56,8 +56,11 @@ proc scan::swap_flops {} {
 
   # inferred clock gates come with their test enable tied off
   set gates 0
+  set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $gate_master} continue
+    if {[[$inst getMaster] getName] eq $gate_master} { lappend found $inst }
+  }
+  foreach inst $found {
     set test [$inst findITerm SCE]
     set net [$test getNet]
     if {$net ne "NULL" && $net eq $enable} continue

@@ -25,7 +25,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
 }
 puts "\nworst slack by unit"
 dict for {unit path_end} $worst {
-  puts [format "  %-24s %8.3f  %s" $unit [$path_end slack] [get_full_name [$path_end pin]]]
+  puts [format "  %-24s %8.3f  %s" $unit [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
 }
 dict for {unit path_end} $worst {
   puts "\n$unit"
