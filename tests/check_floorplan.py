@@ -234,7 +234,7 @@ def check_chains(report, design):
         for instance, pin in connections:
             if instance == "PIN":
                 continue
-            if pin in ("Q", "X"):
+            if pin in ("Q", "X", "Y"):
                 driven[(instance, pin)] = net
             else:
                 readers[net].append((instance, pin))
@@ -242,24 +242,33 @@ def check_chains(report, design):
     components = design["components"]
     scan_flops = {name for name, component in components.items() if component[0].startswith("sg13g2_sdf")}
 
+    # repair puts buffers, delay cells and inverter pairs on the scan wires
+    passes = {"sg13g2_buf": "X", "sg13g2_dlygate": "X", "sg13g2_inv": "Y"}
+
+    def through(instance, pin):
+        master = components[instance][0]
+        for prefix, output in passes.items():
+            if pin == "A" and master.startswith(prefix):
+                return driven.get((instance, output), "")
+        return None
+
     def next_stage(net, seen):
         found = []
         for instance, pin in readers[net]:
-            master = components[instance][0]
             if pin == "SCD":
                 found.append(instance)
-            elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and instance not in seen:
+            elif instance not in seen and through(instance, pin) is not None:
                 seen.add(instance)
-                found += next_stage(driven.get((instance, "X"), ""), seen)
+                found += next_stage(through(instance, pin), seen)
         return found
 
     def reaches(net, target, seen):
         if net == target:
             return True
         for instance, pin in readers[net]:
-            if pin == "A" and components[instance][0].startswith(("sg13g2_buf", "sg13g2_dlygate")) and instance not in seen:
+            if instance not in seen and through(instance, pin) is not None:
                 seen.add(instance)
-                if reaches(driven.get((instance, "X"), ""), target, seen):
+                if reaches(through(instance, pin), target, seen):
                     return True
         return False
 
@@ -293,7 +302,7 @@ def check_chains(report, design):
                  + (f", {missing} scan flops outside every chain" if missing else "")
                  + ("" if not problems else ": " + "; ".join(problems[:5])))
     plain = [name for name, component in components.items()
-             if re.match(r"sg13g2_df|sg13g2_dl", component[0])]
+             if re.match(r"sg13g2_df|sg13g2_dl[hl]", component[0])]
     report.check(not plain, f"no flop or latch without scan ({len(plain)} found)")
 
 
