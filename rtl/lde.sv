@@ -82,7 +82,7 @@ module lde
   logic in_valid;
   logic in_frame_start;
   logic [30*LANES-1:0] in_pixel;
-  logic [9:0] in_x;
+  logic [10:0] in_x;
   logic [11:0] in_y;
   logic in_line_last;
   logic in_frame_last;
@@ -92,7 +92,7 @@ module lde
 
   logic pk_valid;
   logic [16*LANES-1:0] pk_peak;
-  logic [9:0] pk_x;
+  logic [10:0] pk_x;
   logic [11:0] pk_y;
   logic pk_pool;
   logic pk_line_last;

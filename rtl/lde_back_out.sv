@@ -7,7 +7,7 @@ module lde_back_out
   input  logic                    rst_n,
   input  logic                    in_valid,
   input  logic                    in_frame_start,
-  input  logic [9:0]              in_x,
+  input  logic [10:0]             in_x,
   input  logic                    in_y_odd,
   input  logic                    in_full,
   input  logic                    width_odd,

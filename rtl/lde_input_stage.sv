@@ -20,7 +20,7 @@ module lde_input_stage
   output logic in_valid,
   output logic in_frame_start,
   output logic [30*LANES-1:0] in_pixel,
-  output logic [9:0] in_x,
+  output logic [10:0] in_x,
   output logic [11:0] in_y,
   output logic in_line_last,
   output logic in_frame_last,
@@ -42,9 +42,9 @@ module lde_input_stage
   logic surplus_counted;
   logic frame_full;
   logic frame_pool;
-  logic [9:0] x_count;
+  logic [10:0] x_count;
   logic [11:0] y_count;
-  logic [9:0] last_x;
+  logic [10:0] last_x;
   logic [11:0] last_y;
   logic taken;
   logic cut_short;
@@ -87,9 +87,9 @@ module lde_input_stage
   assign frame_abort = cut_short | (in_frame & ~accepting);
 
   // position
-  assign last_x = ({3'd0, width} << LINE_SHIFT) - 10'd1;
+  assign last_x = ({4'd0, width} << LINE_SHIFT) - 11'd1;
   assign last_y = height - 12'd1;
-  assign in_x = frame_start_q ? 10'd0 : x_count;
+  assign in_x = frame_start_q ? 11'd0 : x_count;
   assign in_y = frame_start_q ? 12'd0 : y_count;
   assign in_line_last = in_valid & (in_x == last_x);
   assign in_frame_last = in_line_last & (in_y == last_y);
@@ -113,7 +113,7 @@ module lde_input_stage
     if (!rst_n) begin
       in_frame <= 1'b0;
       after_frame <= 1'b0;
-      x_count <= 10'd0;
+      x_count <= 11'd0;
       y_count <= 12'd0;
     end else if (!accepting) begin
       in_frame <= 1'b0;
@@ -122,10 +122,10 @@ module lde_input_stage
       in_frame <= ~in_frame_last;
       after_frame <= in_frame_last;
       if (in_line_last) begin
-        x_count <= 10'd0;
+        x_count <= 11'd0;
         y_count <= in_y + 12'd1;
       end else begin
-        x_count <= in_x + 10'd1;
+        x_count <= in_x + 11'd1;
         y_count <= in_y;
       end
     end

@@ -8,7 +8,7 @@ module lde_lanes
   input  logic                   in_valid,
   input  logic                   in_frame_start,
   input  logic [30*LANES-1:0]    in_pixel,
-  input  logic [9:0]             in_x,
+  input  logic [10:0]            in_x,
   input  logic [11:0]            in_y,
   input  logic                   in_line_last,
   input  logic                   in_frame_last,
@@ -22,7 +22,7 @@ module lde_lanes
   input  logic                   lb_row_ready,
   output logic                   pk_valid,
   output logic [16*LANES-1:0]    pk_peak,
-  output logic [9:0]             pk_x,
+  output logic [10:0]            pk_x,
   output logic [11:0]            pk_y,
   output logic                   pk_pool,
   output logic                   pk_line_last,
@@ -84,7 +84,7 @@ module lde_lanes
 
   logic [LATENCY-3:0] valid_stage;
   logic [LATENCY-3:0] frame_start_stage;
-  logic [9:0] x_stage [PEAK_STAGE-1];
+  logic [10:0] x_stage [PEAK_STAGE-1];
   logic [11:0] y_stage [PEAK_STAGE-1];
   logic [PEAK_STAGE-2:0] pool_stage;
   logic [PEAK_STAGE-2:0] line_last_stage;
@@ -115,7 +115,7 @@ module lde_lanes
 
   // lane reader: word j for the pixels in clock 1, word j + 1 prefetched
   assign lane_restart = in_valid && in_line_last;
-  assign lane_advance = in_valid && !in_line_last && in_x % 10'(CLOCKS_PER_WORD) == 10'(CLOCKS_PER_WORD / 2 - 1);
+  assign lane_advance = in_valid && !in_line_last && in_x % 11'(CLOCKS_PER_WORD) == 11'(CLOCKS_PER_WORD / 2 - 1);
   assign lane_load = lane_restart || (lane_waiting && !in_valid);
 
   always_comb begin

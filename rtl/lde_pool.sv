@@ -8,7 +8,7 @@ module lde_pool
 
   input  logic                pk_valid,
   input  logic [16*LANES-1:0] pk_peak,
-  input  logic [9:0]          pk_x,
+  input  logic [10:0]         pk_x,
   input  logic [11:0]         pk_y,
   input  logic                pk_pool,
   input  logic                pk_line_last,
