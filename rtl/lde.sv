@@ -233,6 +233,7 @@ module lde
     .rst_n(core_reset_n),
     .rx_valid(rx_valid),
     .frame_start(in_frame_start),
+    .frame_last(in_frame_last),
     .display_off(display_off),
     .lanes_busy(lanes_busy),
     .map_busy(map_busy),

@@ -4,6 +4,7 @@ module lde_idle (
 
   input  logic rx_valid,
   input  logic frame_start,
+  input  logic frame_last,
   input  logic display_off,
   input  logic lanes_busy,
   input  logic map_busy,
@@ -36,6 +37,7 @@ module lde_idle (
   logic [COUNT_BITS-1:0] quiet;
   logic [COUNT_BITS-1:0] limit;
   logic [1:0] starts;
+  logic complete;
   logic [3:0] drain_count;
   logic quiet_too_long;
   logic drained;
@@ -53,21 +55,34 @@ module lde_idle (
     end
   end
 
-  // frame period between the last two frame starts taken
+  // frame period of the last complete frame
+  // a frame cut short is not measured, so that its short period cannot put the next blank to sleep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_start <= '0;
       period <= DEFAULT_PERIOD;
       starts <= 2'd0;
+      complete <= 1'b0;
     end else if (state == SLEEP) begin
       since_start <= '0;
       starts <= 2'd0;
+      complete <= 1'b0;
     end else if (frame_start) begin
       since_start <= COUNT_BITS'(1);
-      period <= since_start;
-      starts <= (starts == 2'd2) ? 2'd2 : starts + 2'd1;
-    end else if (since_start != COUNT_MAX) begin
-      since_start <= since_start + COUNT_BITS'(1);
+      complete <= 1'b0;
+      if (complete) begin
+        period <= since_start;
+      end
+      if (complete | (starts == 2'd0)) begin
+        starts <= (starts == 2'd2) ? 2'd2 : starts + 2'd1;
+      end
+    end else begin
+      if (frame_last) begin
+        complete <= 1'b1;
+      end
+      if (since_start != COUNT_MAX) begin
+        since_start <= since_start + COUNT_BITS'(1);
+      end
     end
   end
 
