@@ -285,6 +285,8 @@ class LdeModel:
         self.idle = True
         self.next_safe = True
         self.map_valid = False
+        self.vector_address = None
+        self.field_complete = False
         if self.update_pending:
             self.load_shadows()
         if display_off:
