@@ -153,8 +153,8 @@ dropped, and so are words taken before the first marker after a core reset. A ma
 the middle of a field starts a new field.
 
 A field is used by the first temporal filter pass that starts after all its 510 vectors
-have been written, and only if the vector enable bit is set. Every other pass uses zero
-vectors.
+have been written, and only if the vector enable bit is set. That pass consumes the field
+even when the bit is clear. Every other pass uses zero vectors. Idle discards the field.
 
 ``mv_ready`` is low while the core domain is in reset, while the temporal filter pass
 runs, and while the block is idle. It is high otherwise.

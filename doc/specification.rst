@@ -262,7 +262,13 @@ These frames are safe frames:
 
 A safe frame pools normally, except an overrun frame, which does no pooling and has no
 passes after it. After an overrun the passes already running finish during the overrun
-frame, and the next frame is a normal frame that uses them.
+frame, and the next frame is a normal frame that uses them. A frame that is cut short
+has pooled into its bank but gets no passes, so the next frame is safe and pools into the
+same bank.
+
+The two map banks swap roles only after a frame's passes have run. The previous filtered
+map is therefore always the last one that the passes wrote, which may be older than one
+frame after an overrun.
 
 Vertical blank
 --------------
@@ -276,16 +282,19 @@ Idle
 ----
 
 The block is idle when no valid input has been seen for one frame period, or when the
-display-off shadow is set. The frame period is the number of clocks between the last two
-frame starts taken, or 2**22 clocks before two have been taken since the core reset or
-the last idle. On entry the block stops taking pixels, lets the lane pipelines drain and
+display-off shadow is set. The frame period is the number of clocks from the start of the
+last complete frame to the next frame start, or 2**22 clocks before such a frame has been
+seen since the core reset or the last idle. A frame cut short is not measured. While
+display off is set no frame is taken. Idle discards the vector field in progress and any
+field not yet used. On entry the block stops taking pixels, lets the lane pipelines drain and
 the passes end, deselects every SRAM and closes the datapath's root clock gate. The idle
 controller, the input valid sampler, the update handshake with the control shadows and
 the ring node keep running.
 
 The gate opens when valid input returns with display off clear, or when display off is
 cleared by an update. Processing resumes at the next input frame start, which is a safe
-frame and a scene cut. The table shadows are clocked by their own gate from ahead of the
+frame and a scene cut. The gate enable includes ``rx_valid`` from the port, so the clock
+that carries the waking frame start is itself registered and processed. The table shadows are clocked by their own gate from ahead of the
 root gate, so an update taken while idle loads them too.
 
 Clocks and modes
@@ -400,3 +409,16 @@ port in clock 20. Within the lanes the color path is decode (clocks 2 to 5), the
 the reciprocal, scale (3 clocks), clip (1 clock), encode (5 clocks) and the output
 register. The back-level path starts from a prefetched line-buffer word, so its normalize
 and divider stages run beside decode.
+
+Settings in flight
+------------------
+
+A shadow load at a frame start is taken from the port in the clock of that frame start,
+so the frame's first pixel is decoded with the new tables. Pixels of the previous frame
+that are still in the lanes at that time use the new front and back gamma tables. This can
+happen only when a frame start follows the previous frame's last pixel by fewer than 20
+clocks. The passes take their settings when pooling of the frame completes, and the
+vertical interpolator uses the settings in force. ``WIDTH``, ``HEIGHT`` and ``MIN_LEVEL``
+are therefore meant to change only while the display is off, the block is idle, or the
+enable bit is clear. A change while video is shown gives one frame whose back levels mix
+the settings of two frames, and the reference model does not model that frame.
