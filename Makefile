@@ -64,5 +64,8 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha
 	ODB=$@ $(PNR_RUN) flow/timing.tcl > $(BUILD)/place_timing.rpt 2>&1
 	grep -E "^(wns|tns|worst)" $(BUILD)/place_timing.rpt
 
+# cells vanish from the drawing below some 1200 pixels, so it is drawn large and then reduced
 $(PICTURE): $(BUILD)/place.odb flow/picture.tcl
-	DEF=$(BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	DEF=$(BUILD)/place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	  > $(BUILD)/place.png.log 2>&1
+	convert $(BUILD)/place.png -resize 800x -colors 16 $@

@@ -7,9 +7,5 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist R
 }
 read_def $::env(DEF)
 
-# cells and macros only, so that the picture stays small
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 4.0 $::env(IMAGE)
+# cells and macros, without nets and names
+save_image -width 1200 -display_option {{Nets/*} false} -display_option {{Misc/Instances/Names} false} $::env(IMAGE)
