@@ -54,6 +54,18 @@ set ring_out [get_ports {ring_out_frame ring_out_data[*]}]
 set_output_delay {*}$ring -max 15.0 $ring_out
 set_output_delay {*}$ring -min 0.0 $ring_out
 
+# scan ports
+set scan_in [get_ports {scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+# the scan ports carry nothing in functional mode, so only their wires are bounded
+set_max_delay 7.8 -ignore_clock_latency -from $scan_in
+# no hold check on an input that is held
+set_false_path -hold -from $scan_in
+# only the wire is bounded, as for the inputs
+set_max_delay 7.8 -ignore_clock_latency -to $scan_out
+# no hold check on an output that nobody samples
+set_false_path -hold -to $scan_out
+
 # resets
 # each reset is asserted asynchronously and released through a synchronizer in every domain, so only its wire is bounded
 set_max_delay 7.8 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]

@@ -37,27 +37,18 @@ set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring -max 8.0 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[16]}]
 
-# functional ports keep their budgets while shifting
-set pixel_in [get_ports {rx_valid rx_frame_start rx_pixel[*]}]
-set_input_delay {*}$core -max 3.1 $pixel_in
-set_input_delay {*}$core -min 0.0 $pixel_in
-set front_out [get_ports {front_valid front_frame_start front_pixel[*]}]
-set_output_delay {*}$core -max 3.5 $front_out
-set_output_delay {*}$core -min 0.0 $front_out
-set back_out [get_ports {back_valid back_frame_start back_pixel[*]}]
-set_output_delay {*}$core -max 4.3 $back_out
-set_output_delay {*}$core -min 0.0 $back_out
-set vector_in [get_ports {mv_valid mv_data[*]}]
-set_input_delay {*}$core -max 3.9 $vector_in
-set_input_delay {*}$core -min 0.0 $vector_in
-set_output_delay {*}$core -max 3.9 [get_ports mv_ready]
-set_output_delay {*}$core -min 0.0 [get_ports mv_ready]
-set ring_in [get_ports {ring_in_frame ring_in_data[*]}]
-set_input_delay {*}$ring -max 15.0 $ring_in
-set_input_delay {*}$ring -min 0.0 $ring_in
-set ring_out [get_ports {ring_out_frame ring_out_data[*]}]
-set_output_delay {*}$ring -max 15.0 $ring_out
-set_output_delay {*}$ring -min 0.0 $ring_out
+# functional ports
+set functional_in [get_ports {rx_valid rx_frame_start rx_pixel[*] mv_valid mv_data[*] ring_in_frame ring_in_data[*]}]
+set functional_out [get_ports {front_valid front_frame_start front_pixel[*] back_valid back_frame_start back_pixel[*]
+  mv_ready ring_out_frame ring_out_data[*]}]
+# the tester holds the functional inputs and ignores the outputs while shifting, so only their wires are bounded
+set_max_delay 7.8 -ignore_clock_latency -from $functional_in
+# no hold check on an input that is held
+set_false_path -hold -from $functional_in
+# only the wire is bounded, as for the inputs
+set_max_delay 7.8 -ignore_clock_latency -to $functional_out
+# no hold check on an output that nobody samples
+set_false_path -hold -to $functional_out
 
 # resets
 # each reset is asserted asynchronously and released through a synchronizer in every domain, so only its wire is bounded
