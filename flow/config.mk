@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # floorplan
-export DIE_AREA = 0 0 2954.07 1969.38
-export CORE_AREA = 10.08 11.34 2943.84 1958.04
+export DIE_AREA = 0 0 2948.4 1965.6
+export CORE_AREA = 10.08 11.34 2938.08 1954.26
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/floorplan.tcl
 export MACRO_PLACE_HALO = 0 0
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl

@@ -1,0 +1,106 @@
+Floorplan
+=========
+
+The block is a 3:2 rectangle with the fifteen SRAMs along its north and south edges and the
+pixel lanes in the band between them. Pixels enter on the west edge and leave on the east
+edge, so the lanes run west to east. The scripts are ``flow/floorplan.tcl`` (macros, keep-outs
+and pins), ``flow/pdn.tcl`` (power grid), ``flow/scan.tcl`` (scan) and the hooks that
+``flow/config.mk`` names.
+
+Outline
+-------
+
+The die is sized for a starting utilization of 62% from the area of the first synthesis of
+the full design, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized area (cells and macros)
+     - 3,527,988 um2 (1,582,470 um2 of cells, 1,945,520 um2 of macros)
+   * - Core area at 62%
+     - 5,690,303 um2
+   * - Core
+     - 2928.00 x 1942.92 um (6,100 sites of 0.48 um, 514 rows of 3.78 um), 5,688,870 um2
+   * - Die
+     - 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500
+   * - Margin from die to core
+     - 10.08 um west, 10.32 um east, 11.34 um south and north
+
+The core holds a whole number of sites and rows, so nothing is lost to snapping. The margin
+only has to hold the pins, since the grid has no ring.
+
+SRAMs
+-----
+
+Each edge carries a sandwich: an outer row against the core edge and an inner row of three
+512x64 macros, with their pin edges facing each other across a channel of 152.6 um. The
+kit's macros have every pin on the bottom edge, so the outer north row and the inner south
+row stand in R0 and the other two rows in MX. The channel holds the read-data registers,
+which ``flow/macro_registers.tcl`` fixes in rows just outside each macro's pin edge before
+global placement, since the read leaves only about 0.3 ns for the wire and the scan flop's
+setup at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros (by instance name)
+   * - North outer
+     - ``u_bank0_0``, ``u_bank0_1``, the gap for the vector and ring pins, ``u_mv_mem``,
+       ``u_bank0_2``
+   * - North inner
+     - ``u_bank0_3``, ``u_blur_even0``, ``u_blur_even1``
+   * - Middle
+     - the two line buffers, facing each other across a channel of 60 um
+   * - South inner
+     - ``u_bank1_3``, ``u_blur_odd0``, ``u_blur_odd1``
+   * - South outer
+     - ``u_bank1_0``, ``u_bank1_1``, the gap for the clock, reset and scan pins,
+       ``u_bank1_2``
+
+Map bank 0 lies north and map bank 1 south, so the temporal filter's two reads come from
+different sandwiches. The even rows of the blurred map lie north and the odd rows south,
+so the vertical blur reads one sandwich while it writes the other. The macros are found
+by master and instance name, not by full path. Each macro has a placement keep-out of
+15 um on every side.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, within the middle band
+     - ``rx_*``
+   * - East, within the middle band
+     - ``front_*``, ``back_*``
+   * - North, in the gap of the outer row
+     - ``mv_*``, ``ring_*`` (``ring_clk`` and ``ring_rst_n`` included)
+   * - South, in the gap of the outer row, near the middle
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps of 2 um run east to west at a pitch of
+60.48 um over the cells, and at 15.12 um over every SRAM, where they cross the macros'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). The narrow pitch is needed
+because ``VDD!`` covers only the lowest 38.8 um of each pin column. TopMetal1 straps of
+2.2 um at a pitch of 75.6 um run north to south and are the block's supply pins. Nothing
+is drawn on TopMetal2. Signals route on Metal1 to Metal5.
+
+Scan
+----
+
+After the floorplan every flop becomes its scan twin under its own name, with its scan
+enable on ``scan_en``, and the test enable of every inferred clock gate joins
+``scan_en``. After global placement the flops are stitched by clock and place: the core
+domain's flops are cut into 16 strips of equal count from west to east, and each chain
+runs north along one half of its strip and back south along the other, so that it starts
+and ends near the scan pins. The ring domain's flops form chain 16. No chain ends on the
+first stage of a synchronizer. Timing repair then gives ``scan_en`` its buffer tree.
