@@ -15,7 +15,7 @@ WRITE_DEF = ODB=$(1) DEF=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FUNC_SDC) tools/tools.mk flow/config.mk flow/floorplan.tcl \
   flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
+PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
   flow/place.tcl
 
 .PHONY: synth floorplan place picture FORCE
