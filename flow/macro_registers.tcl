@@ -47,6 +47,7 @@ foreach macro [$block getInsts] {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set core_bottom [[$block getCoreArea] yMin]
   set core_left [[$block getCoreArea] xMin]
+  set core_right [[$block getCoreArea] xMax]
   if {[$macro getOrient] eq "R0"} {
     set first [expr {[$box yMin] - $halo - $row_height}]
     set first [expr {$core_bottom + (($first - $core_bottom) / $row_height) * $row_height}]
@@ -56,21 +57,30 @@ foreach macro [$block getInsts] {
     set first [expr {$core_bottom + (($first - $core_bottom + $row_height - 1) / $row_height) * $row_height}]
     set step $row_height
   }
-  set y $first
-  set cursor [$box xMin]
+  # each flop takes the row, of the nearest few, where it lands closest to its pin
+  set cursors {}
+  for {set row 0} {$row < 4} {incr row} {
+    lappend cursors [$box xMin]
+  }
   foreach target [lsort -integer -index 0 $targets] {
     lassign $target pin_x flop
     set width [[$flop getMaster] getWidth]
-    set x [expr {max($cursor, $pin_x - $width / 2)}]
-    if {$x + $width > [$box xMax]} {
-      set y [expr {$y + $step}]
-      set x [$box xMin]
+    set wanted [expr {$pin_x - $width / 2}]
+    set best ""
+    for {set row 0} {$row < 4} {incr row} {
+      set x [expr {max([lindex $cursors $row], $wanted)}]
+      set x [expr {$core_left + (($x - $core_left + $site_width - 1) / $site_width) * $site_width}]
+      if {$x + $width > $core_right} continue
+      set cost [expr {abs($x - $wanted) + $row * $row_height}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $x] }
     }
-    set x [expr {$core_left + (($x - $core_left + $site_width - 1) / $site_width) * $site_width}]
+    if {$best eq ""} { error "macro registers: no room beside [$macro getName] for [$flop getName]" }
+    lassign $best cost row x
+    set y [expr {$first + $row * $step}]
     $flop setOrient [[row_at $block $y] getOrient]
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
-    set cursor [expr {$x + $width}]
+    lset cursors $row [expr {$x + $width}]
     incr fixed
   }
 }
