@@ -1,0 +1,9 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+001,3e018f0,synth,-1.114,-306.924,,,,3542404,109388,RTL from the working tree ahead of its commit; 14504 flops; the synthesis tool's own estimate
+002,3e018f0,place,-1.214,-8.062,-0.401,,,,,same RTL; read-data flops left to the placer; die 2954.07 x 1969.38
+003,94afda9,place,-0.592,-19.898,-0.380,,,,,read-data flops fixed at their pins and setup repair after placement; floorplan repair still on and placement timing-driven
+004,94afda9,place,-0.259,-6.906,-0.360,,,,,synthesis buffers removed at the floorplan; placement still timing-driven
+005,94afda9,place,0.189,0.000,-0.369,,,,,placement without timing drive; flow as committed in 94afda9
+006,fac73aa,synth,-1.590,-481.049,,,,3527988,107723,first synthesis of the committed RTL (a80bcd3); 100811 cells without its 6912 buffers; 14423 flops; 15 inferred clock gates; the synthesis tool's own estimate
+007,5e9532c,place,0.188,0.000,-0.210,,,3822580,118529,die 2948.40 x 1965.60 sized from run 006; starting utilization 62.4%; 67.2% after placement
+008,544ccef,place,0.404,0.000,-0.276,,,3819096,118320,each read-data flop in the row nearest its pin; 67.1% after placement; early sign-off PARTIAL
