@@ -51,6 +51,7 @@ $(BUILD)/synth.odb: $(BUILD)/synth.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp $(RESULTS)/1_synth.odb $@
+	$(call WRITE_DEF,$@,$(BUILD)/synth.def)
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha | $(BUILD)/synth.odb
 	$(ORFS) do-floorplan

@@ -2,7 +2,12 @@ Floorplan
 =========
 
 The block is a 3:2 rectangle with the fifteen SRAMs along its north and south edges and the
-pixel lanes in the band between them. Pixels enter on the west edge and leave on the east
+pixel lanes in the band between them.
+
+.. image:: layout_placed.png
+   :alt: Placed layout of lde, with the SRAMs in green and the cells in grey
+
+The picture is drawn by ``make picture`` from the placement of run 008. Pixels enter on the west edge and leave on the east
 edge, so the lanes run west to east. The scripts are ``flow/floorplan.tcl`` (macros, keep-outs
 and pins), ``flow/pdn.tcl`` (power grid), ``flow/scan.tcl`` (scan) and the hooks that
 ``flow/config.mk`` names.

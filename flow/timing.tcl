@@ -29,5 +29,5 @@ dict for {unit path_end} $worst {
 }
 dict for {unit path_end} $worst {
   puts "\n$unit"
-  report_checks -path_delay max -to [$path_end pin] -format full_clock_expanded -fields {fanout cap slew} -digits 3
+  report_checks -path_delay max -from [$path_end startpoint] -to [$path_end pin] -format full_clock_expanded -fields {fanout cap slew} -digits 3
 }
