@@ -3,4 +3,4 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 
 # layout, run by the stock flow in place of OpenROAD
 PNR_EXE = /usr/local/bin/laypnr
-PNR_RUN = $(PNR_EXE) -exit
+PNR_RUN = $(PNR_EXE) -exit -threads 8
