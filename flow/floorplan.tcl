@@ -15,6 +15,7 @@ set channel 150.0
 set neighbour_gap 20.0
 set inner_gap 160.0
 set buffer_channel 60.0
+set south_pin_span 300.0
 
 proc snap {value origin pitch direction} {
   set steps [expr {($value - $origin) / $pitch}]
@@ -35,6 +36,12 @@ proc macros_named {master pattern count} {
   return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]]
+}
+
 proc place_at {inst x y orientation grid} {
   lassign $grid left bottom site_width row_height
   set x [snap $x $left $site_width down]
@@ -44,17 +51,15 @@ proc place_at {inst x y orientation grid} {
 
 # macros
 set map_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set map_width 784.48
-set map_height 191.34
+lassign [master_size $map_master] map_width map_height
 set bank0 [macros_named $map_master *u_bank0_* 4]
 set bank1 [macros_named $map_master *u_bank1_* 4]
 set blur_even [macros_named $map_master *u_blur_even* 2]
 set blur_odd [macros_named $map_master *u_blur_odd* 2]
 set vectors [macros_named RM_IHPSG13_1P_512x16_c2_bm_bist *u_mv_mem* 1]
-set vector_width 236.8
+lassign [master_size RM_IHPSG13_1P_512x16_c2_bm_bist] vector_width
 set line_buffers [macros_named RM_IHPSG13_1P_256x32_c2_bm_bist * 2]
-set buffer_width 416.64
-set buffer_height 118.78
+lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] buffer_width buffer_height
 
 # the kit's SRAMs have every pin on the bottom edge in R0, so MX turns them to face north
 set north_outer_y [snap [expr {$core_top - $map_height}] $core_bottom $row_height down]
@@ -116,12 +121,11 @@ set band_bottom [expr {$south_inner_y + $map_height + $halo}]
 set band_top [expr {$north_inner_y - $halo}]
 set north_gap_left [expr {$second_x + $map_width + $halo}]
 set north_gap_right [expr {$east_x - 2 * $neighbour_gap - $vector_width}]
-set south_gap_right [expr {$east_x - $halo}]
 set pin_groups [list \
   [list left:$band_bottom-$band_top rx_*] \
   [list right:$band_bottom-$band_top front_* back_*] \
   [list top:$north_gap_left-$north_gap_right mv_* ring_*] \
-  [list bottom:$north_gap_left-[expr {$north_gap_left + 300}] core_clk core_rst_n scan_*]]
+  [list bottom:$north_gap_left-[expr {$north_gap_left + $south_pin_span}] core_clk core_rst_n scan_*]]
 set placed {}
 foreach group $pin_groups {
   set names [port_names {*}[lrange $group 1 end]]
