@@ -108,4 +108,5 @@ enable on ``scan_en``, and the test enable of every inferred clock gate joins
 domain's flops are cut into 16 strips of equal count from west to east, and each chain
 runs north along one half of its strip and back south along the other, so that it starts
 and ends near the scan pins. The ring domain's flops form chain 16. No chain ends on the
-first stage of a synchronizer. Timing repair then gives ``scan_en`` its buffer tree.
+first stage of a synchronizer. The placement's design repair gives ``scan_en`` a buffer tree
+with a fanout of 8 at most.
