@@ -29,13 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
 
-# resets are held inactive while shifting, so their synchronizers are bypassed in that mode
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_en holds every internal reset inactive in shift mode"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
@@ -54,8 +47,8 @@ reason = "update acknowledge level and first-load flag from the core, through tw
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_idle.state"]
-reason = "idle from the core, through a two-flop synchronizer"
+from = ["u_idle.idle"]
+reason = "idle flag register of the core, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
