@@ -18,11 +18,17 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FUNC_SDC) tools/tools.mk flow/config.mk f
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
   flow/place.tcl
 
-.PHONY: synth floorplan place picture FORCE
+.PHONY: synth floorplan place picture check-floorplan early FORCE
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 picture: $(PICTURE)
+
+check-floorplan: $(BUILD)/place.odb
+	python3 tests/check_floorplan.py --def $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def
+
+early: $(BUILD)/place.odb
+	signoff run signoff/lde.toml --early $(BUILD)/place.def
 
 # a stage reruns only when the content of its inputs changes
 define stamp
