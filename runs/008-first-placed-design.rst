@@ -25,6 +25,9 @@ the placement. It meets the 7.8125 ns period with 0.404 ns to spare.
      - 14,423 flops in 17 chains of 846 to 887
    * - Early sign-off
      - SIGNOFF PARTIAL: lock, exceptions, sdc and constrained passed
+   * - Crossings on the placed netlist
+     - 8 of 8 items passed, with the entries of ``signoff/lde.toml`` and this DEF as the
+       layout
 
 The worst path into each top-level unit, as ``flow/timing.tcl`` reports it in
 ``build/lde/place_timing.rpt``:
@@ -68,5 +71,9 @@ and repair it has 0.404 ns. It is the first path to watch once the clock tree ad
 the wires are extracted. Four of the paths start at ``rx_valid`` with its 3.1 ns input
 delay, since the update and idle logic take the frame start from the port.
 
+The crossings check first failed on two entries: the idle flag now has its own register
+(``u_idle.idle``), and a shift-mode reset entry matched nothing, since the check searches
+functional mode only. Both entries were mended.
+
 Not checked in this run: the clock tree, hold, routing, extraction and every sign-off check
-beyond the early ones.
+beyond the early ones and crossings.
