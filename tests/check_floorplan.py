@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of lde and the flow settings to the floorplan and scan targets."""
-
 import argparse
 import os
 import re
@@ -315,7 +313,7 @@ def check_layers(report, config, layers_script):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Placed design against the floorplan and scan targets.")
     parser.add_argument("--def", dest="placed", default="build/lde/place.def")
     parser.add_argument("--floorplan", default="build/lde/floorplan.def")
     parser.add_argument("--config", default="flow/config.mk")
