@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tests/tests.mk
 
 BUILD ?= build/lde
 RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
