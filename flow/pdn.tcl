@@ -7,10 +7,22 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Rows in the narrow gaps between outer SRAMs lie under the keep-outs and hold no cell. Their
+# rails would cross no strap, so the rows go.
+set block [ord::get_db_block]
+set narrow [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < $narrow} { odb::dbRow_destroy $row }
+}
+
 # core grid, with the TopMetal1 straps as the block's supply pins
+# The Metal5 straps lie between rails, a pair within one row. A strap over a rail would be
+# joined to it by vias along its whole length, and that row of vias shuts every vertical track
+# on Metal2 and Metal4 across the die. The rails rise to TopMetal1 where its straps cross them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 60.48 -offset 15.12 -spacing 2.0
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 60.48 -offset 16.9 -spacing 2.0
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 4.0
 add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
