@@ -18,11 +18,20 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FUNC_SDC) tools/tools.mk flow/config.mk f
   flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
   flow/place.tcl
+CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_ports.tcl $(FUNC_SDC)
+GRT_INPUTS := $(BUILD)/cts.odb flow/config.mk flow/layers.tcl flow/global_route.tcl
+ROUTE_INPUTS := $(BUILD)/grt.odb flow/config.mk flow/detail_route.tcl
+FINAL_INPUTS := $(BUILD)/route.odb flow/config.mk
 
-.PHONY: synth floorplan place picture check-floorplan early FORCE
+.PHONY: synth floorplan place cts grt route final gds picture check-floorplan check-route early FORCE
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 picture: $(PICTURE)
 
 check-floorplan: $(BUILD)/place.odb
@@ -45,6 +54,18 @@ $(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/grt.sha: $(GRT_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(stamp)
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sha
@@ -71,6 +92,28 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha
 	$(call WRITE_DEF,$@,$(BUILD)/place.def)
 	ODB=$@ $(PNR_RUN) flow/timing.tcl > $(BUILD)/place_timing.rpt 2>&1
 	grep -E "^(wns|tns|worst)" $(BUILD)/place_timing.rpt
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	$(call WRITE_DEF,$@,$(BUILD)/cts.def)
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(BUILD)/route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+$(BUILD)/final.def: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
 
 # cells vanish from the drawing below some 1200 pixels, so it is drawn large and then reduced
 $(PICTURE): $(BUILD)/place.odb flow/picture.tcl

@@ -48,4 +48,18 @@ export REMOVE_ABC_BUFFERS = 1
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 800
+export CTS_MAX_SKEW = 0.2
+export CTS_MAX_SLEW = 0.2
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT)/constraints/lde_func.sdc
+export PROJECT_FLOW = $(PROJECT)/flow
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/detail_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
