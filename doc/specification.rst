@@ -422,3 +422,59 @@ vertical interpolator uses the settings in force. ``WIDTH``, ``HEIGHT`` and ``MI
 are therefore meant to change only while the display is off, the block is idle, or the
 enable bit is clear. A change while video is shown gives one frame whose back levels mix
 the settings of two frames, and the reference model does not model that frame.
+
+Budgets
+-------
+
+.. list-table:: Lane pipeline (clock in which a register's output is valid)
+   :header-rows: 1
+
+   * - Clock
+     - Color path
+     - Back-level path
+   * - 1
+     - input register
+     - input register
+   * - 2 to 5
+     - decode
+     - step and position product (2), back level (3), normalize (4)
+   * - 6
+     - peak, to pooling
+     - divider (5 to 10), three quotient bits a stage
+   * - 7 to 10
+     - wait for the reciprocal
+     -
+   * - 11 to 13
+     - scale, 16 x 18 bits
+     -
+   * - 14
+     - shift and clip
+     -
+   * - 15 to 19
+     - front gamma
+     -
+   * - 20
+     - output register
+     -
+
+The back output computes its level and back gamma by clock 8 and waits to clock 20, so
+front and back leave together.
+
+The vertical blank at full size is 40 lines of 970 clocks, 38,800 clocks. The passes take
+at most ``3 * W * HB + 400`` clocks, 24,880 at ``W`` = 120 and ``HB`` = 68, which leaves
+13,920 clocks (36% of the blank) of margin. The shortest blank that the block accepts
+without an overrun is therefore 26 lines of 970 clocks.
+
+The read path of a 512x64 SRAM takes 6.43 ns of clock-to-output at the slow corner. Of
+the 7.8125 ns period, 0.23 ns is setup uncertainty and about 0.4 ns the setup of a scan
+flop, which leaves about 0.7 ns for the wire before the derate. The read data is
+therefore registered in flops placed beside the macro's pin edge, with no logic before
+them.
+
+Port budgets count from the mean clock arrival at the block's registers, so clock
+insertion delay, at most 3.0 ns at the slow corner with the root gate, does not reduce
+them. A 3.1 ns pixel input leaves 4.48 ns for the wire to the input register, and a 4.3 ns
+back-pixel output leaves 3.28 ns from the output register to the pin.
+
+The floorplan document derives the die from the synthesized area at 62% starting
+utilization.
