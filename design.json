@@ -39,11 +39,24 @@
   ],
   "bench": {
     "top": "lde_tb",
-    "files": ["tb/*.sv"],
+    "files": ["tb/lde_bench.sv", "tb/lde_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
+      "+test=idle",
+      "+test=mv_edges",
+      "+test=overrun",
+      "+test=geometry",
+      "+test=levels",
+      "+test=update",
+      "+test=ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lde_model.py",
