@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tests/tests.mk
+include tests/gates.mk
 
 BUILD ?= build/lde
 RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
