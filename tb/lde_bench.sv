@@ -1312,13 +1312,6 @@ module lde_bench #(
     writer_busy = 1'b0;
   endtask
 
-  function automatic bit has_writes(input int frame);
-    for (int i = 0; i < case_ring_count; i++)
-      if (int'(case_ring[i][31:24]) == frame)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   task automatic shadow_geometry(input int frame);
     frame_width[frame] = width_used(reg_file[WIDTH]);
     frame_height[frame] = height_used(reg_file[HEIGHT], reg_file[16'h0012]);
@@ -1500,7 +1493,6 @@ module lde_bench #(
     bit high;
     bit loaded;
     longint mv_low_mark;
-    longint drained_at;
     for (int f = first; f <= last; f++) begin
       kind = frame_kind[f];
       words = frame_first[f+1] - frame_first[f];
@@ -1524,7 +1516,6 @@ module lde_bench #(
         end else begin
           rx_drain();
           core_wait(2);
-          drained_at = core_cycle;
           mv_low_mark = mv_low_clocks;
           for (int i = 0; i < mv_count; i++)
             if (int'(mv_words[i][23:16]) == f - 1 && i >= mv_next) begin
@@ -1657,13 +1648,11 @@ module lde_bench #(
 
   // core reset alone in three situations, each followed by a full replay of the case
   task automatic core_reset_alone(input int situation);
-    logic [7:0] value;
     logic [7:0] width_before;
     int traffic [$];
     int tag;
     real length_ns;
     string what;
-    bit ok;
     what = situation == 0 ? "core reset during video" : situation == 1 ? "core reset during ring packets"
          : "core reset in mid-update";
     step = what;
@@ -1795,7 +1784,6 @@ module lde_bench #(
 
   // reset-test configurations: tables of set 1 or 2, one block wide, two lines, enable clear
   task automatic write_table_set(input int set);
-    logic [15:0] base;
     burst_address.push_back(CONTROL);
     burst_data.push_back(8'h00);
     burst_address.push_back(WIDTH);
@@ -1910,9 +1898,9 @@ module lde_bench #(
     real target;
     logic [7:0] value;
     if (!$value$plusargs("steps=%d", steps))
-      steps = 36;
+      steps = 80;
     if (!$value$plusargs("stride=%d", stride))
-      stride = 2;
+      stride = 1;
     step = "power-on reset from a random state";
     power_on(RESET_MIN_NS);
     check_all_registers(1'b1, "after both resets at minimum length");
