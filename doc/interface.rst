@@ -156,8 +156,10 @@ A field is used by the first temporal filter pass that starts after all its 510 
 have been written, and only if the vector enable bit is set. That pass consumes the field
 even when the bit is clear. Every other pass uses zero vectors. Idle discards the field.
 
-``mv_ready`` is low while the core domain is in reset, while the temporal filter pass
-runs, and while the block is idle. It is high otherwise.
+``mv_ready`` is low while the core domain is in reset, from the last pixel of a pooled
+frame until its temporal filter pass ends, and while the block is idle. It is high
+otherwise. The vectors of the next frame therefore never reach the memory before the
+pass of the previous frame has read its field, even when the next frame starts at once.
 
 Configuration ring
 ------------------
@@ -389,7 +391,8 @@ Shared resources
        never sees a write. A write in that time is rejected, acknowledged and reported in
        ``STATUS``.
    * - Vector stream and filter pass, on the vector memory
-     - ``mv_ready`` is low for the whole filter pass. The stream waits.
+     - ``mv_ready`` is low from the frame's last pixel to the end of the filter pass.
+       The stream waits.
    * - Status read during an update
      - The read returns the status last synchronized. The order is free.
    * - Pooling and the filter, on a map bank

@@ -285,7 +285,8 @@ The block is idle when no valid input has been seen for one frame period, or whe
 display-off shadow is set. The frame period is the number of clocks from the start of the
 last complete frame to the next frame start, or 2**22 clocks before such a frame has been
 seen since the core reset or the last idle. A frame cut short is not measured. While
-display off is set no frame is taken. Idle discards the vector field in progress and any
+display off is set no frame is taken, including the frame start at which an update loads
+it. Idle discards the vector field in progress and any
 field not yet used. On entry the block stops taking pixels, lets the lane pipelines drain and
 the passes end, deselects every SRAM and closes the datapath's root clock gate. The idle
 controller, the input valid sampler, the update handshake with the control shadows and
@@ -414,14 +415,15 @@ Settings in flight
 ------------------
 
 A shadow load at a frame start is taken from the port in the clock of that frame start,
-so the frame's first pixel is decoded with the new tables. Pixels of the previous frame
-that are still in the lanes at that time use the new front and back gamma tables. This can
-happen only when a frame start follows the previous frame's last pixel by fewer than 20
-clocks. The passes take their settings when pooling of the frame completes, and the
-vertical interpolator uses the settings in force. ``WIDTH``, ``HEIGHT`` and ``MIN_LEVEL``
-are therefore meant to change only while the display is off, the block is idle, or the
-enable bit is clear. A change while video is shown gives one frame whose back levels mix
-the settings of two frames, and the reference model does not model that frame.
+so the frame's first pixel is decoded with the new tables. Each gamma stage keeps its own
+copy of its table, loaded when the frame's first pixel reaches it, so pixels of the
+previous frame that are still in the lanes keep the previous frame's gamma tables even
+when the next frame starts right behind them. The passes take their settings when pooling
+of the frame completes, and the vertical interpolator uses the settings in force.
+``WIDTH``, ``HEIGHT`` and ``MIN_LEVEL`` are therefore meant to change only while the
+display is off, the block is idle, or the enable bit is clear. A change while video is
+shown gives one frame whose back levels mix the settings of two frames, and the reference
+model does not model that frame.
 
 Budgets
 -------

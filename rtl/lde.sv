@@ -65,6 +65,7 @@ module lde
   lde_cfg_t cfg;
   logic vector_enable;
   logic display_off;
+  logic display_off_load;
   logic enable;
   logic idle_req;
   logic idle;
@@ -208,7 +209,8 @@ module lde
     .loaded(loaded),
     .enable(enable),
     .vector_enable(vector_enable),
-    .display_off(display_off)
+    .display_off(display_off),
+    .display_off_load(display_off_load)
   );
 
   lde_shadow u_shadow (
@@ -235,6 +237,7 @@ module lde
     .frame_start(in_frame_start),
     .frame_last(in_frame_last),
     .display_off(display_off),
+    .display_off_load(display_off_load),
     .lanes_busy(lanes_busy),
     .map_busy(map_busy),
     .idle_req(idle_req),

@@ -6,6 +6,7 @@ module lde_idle (
   input  logic frame_start,
   input  logic frame_last,
   input  logic display_off,
+  input  logic display_off_load,
   input  logic lanes_busy,
   input  logic map_busy,
 
@@ -151,7 +152,7 @@ module lde_idle (
       state <= state_next;
       idle <= (state_next == SLEEP);
       gate_open <= (state != SLEEP) | (state_next != SLEEP);
-      accepting <= accepting_next;
+      accepting <= accepting_next & ~display_off_load;
       awake <= (state != SLEEP) & (state_next != SLEEP);
     end
   end

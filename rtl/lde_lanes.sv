@@ -39,6 +39,8 @@ module lde_lanes
 
   localparam int CLOCKS_PER_WORD = 32 / LANES;
   localparam int PEAK_STAGE = 6;
+  localparam int FRONT_TABLE_STAGE = 11;
+  localparam int BACK_TABLE_STAGE = 0;
 
   logic [1:0][1:0][23:0] start_word;
 
@@ -81,6 +83,8 @@ module lde_lanes
 
   logic [LANES-1:0][15:0] peak;
   logic [LANES-1:0][29:0] front;
+  logic [KNOTS-1:0][11:0] front_table;
+  logic [KNOTS-1:0][11:0] back_table;
 
   logic [LATENCY-3:0] valid_stage;
   logic [LATENCY-3:0] frame_start_stage;
@@ -239,6 +243,17 @@ module lde_lanes
     end
   end
 
+  // gamma tables of the frame in each gamma stage
+  // a frame start's load reaches a gamma stage with that frame's first pixel, so the previous frame's last pixels keep its tables
+  always_ff @(posedge clk) begin
+    if (frame_start_stage[FRONT_TABLE_STAGE]) begin
+      front_table <= cfg.front_knot;
+    end
+    if (frame_start_stage[BACK_TABLE_STAGE]) begin
+      back_table <= cfg.back_knot;
+    end
+  end
+
   // pixel lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [4:0] column;
@@ -256,7 +271,7 @@ module lde_lanes
       .level_step  (lane_step),
       .full        (in_full),
       .decode_knot (cfg.decode_knot),
-      .front_knot  (cfg.front_knot),
+      .front_knot  (front_table),
       .peak        (peak[lane]),
       .front       (front[lane])
     );
@@ -275,7 +290,7 @@ module lde_lanes
     .width_odd        (cfg.width[0]),
     .low_level        (back_low),
     .level_step       (back_step),
-    .back_knot        (cfg.back_knot),
+    .back_knot        (back_table),
     .pixel_here       (back_here),
     .word_last        (back_word_last),
     .back_valid       (back_valid),

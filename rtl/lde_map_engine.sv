@@ -91,6 +91,22 @@ module lde_map_engine
     end
   end
 
+  // vectors for the next frame wait from the last pooled pixel until the filter pass has read the field
+  logic frame_closing;
+  logic vectors_closed;
+
+  assign frame_closing = in_valid && in_frame_last && in_pool;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vectors_closed <= 1'b0;
+    end else if (frame_closing) begin
+      vectors_closed <= 1'b1;
+    end else if (pool_done) begin
+      vectors_closed <= 1'b0;
+    end
+  end
+
   // pass sequencer
   pass_t      pass;
   logic [2:0] decide_step;
@@ -296,7 +312,7 @@ module lde_map_engine
     .mv_data(mv_data),
     .mv_ready(mv_ready),
     .clear(clear),
-    .hold(pool_done || (pass == DECIDE) || (pass == FILTER)),
+    .hold(vectors_closed || frame_closing || pool_done || (pass == DECIDE) || (pass == FILTER)),
     .pass_start(filter_start),
     .vec_enable(vec_enable),
     .field_used(field_used),

@@ -15,7 +15,8 @@ module lde_update (
   output logic loaded,
   output logic enable,
   output logic vector_enable,
-  output logic display_off
+  output logic display_off,
+  output logic display_off_load
 );
 
   logic request_seen;
@@ -67,6 +68,9 @@ module lde_update (
       loaded <= 1'b1;
     end
   end
+
+  // a frame start that loads display off is not taken
+  assign display_off_load = load & control_register[2];
 
   // control shadows
   always_ff @(posedge clk or negedge rst_n) begin
