@@ -37,7 +37,7 @@ def run(command, log, env=None):
 def tool(name):
     value = os.environ.get(name, "")
     if not value:
-        raise CheckError(f"the command {name} is not set; run through make")
+        raise CheckError(f"the command {name} is not set; tools/tools.mk gives it to make")
     return shlex.split(value)
 
 

@@ -2,7 +2,7 @@ PDK_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 require_tools() {
   if [ -z "${SIM_RUN:-}" ] || [ -z "${PNR_RUN:-}" ]; then
-    echo "the simulator and layout commands (SIM_RUN, PNR_RUN) are not set; run through make" >&2
+    echo "the simulator and layout commands SIM_RUN and PNR_RUN are not both set; tools/tools.mk gives them to make" >&2
     exit 2
   fi
 }
