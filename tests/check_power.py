@@ -78,7 +78,7 @@ def simulate(files, test, verdict, case):
     verdicts = [line for line in lines if line.startswith(verdict + " ")]
     window = [line for line in lines if line.startswith("window ")]
     for line in lines:
-        if line.startswith(("GATE FAIL", "workload:")):
+        if line.startswith(("GATE FAIL", "outputs:")):
             print(f"  {test}: {line}")
     if status != 0 or not verdicts or verdicts[-1] != f"{verdict} PASS" or len(window) != 2:
         raise CheckError(f"the {test} simulation failed, see {log}")

@@ -474,7 +474,7 @@ module gate_tb;
     if (front_seen != expected)
       fail($sformatf("%0d front output clocks for the %0d valid input clocks of %0d frames",
                      front_seen, expected, frames));
-    $display("workload: %0d front and %0d back words compared, %0d and %0d differ",
+    $display("outputs: %0d front and %0d back words compared with the model, %0d and %0d differ",
              front_seen, back_seen, front_mismatches, back_mismatches);
   endtask
 
