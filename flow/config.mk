@@ -47,6 +47,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 800
 export CTS_MAX_SKEW = 0.2
