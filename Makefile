@@ -5,10 +5,13 @@ include tests/gates.mk
 BUILD ?= build/lde
 RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FUNC_SDC := constraints/lde_func.sdc
+SHIFT_SDC := constraints/lde_shift.sdc
 PICTURE := doc/layout_placed.png
+ROUTED_PICTURE := doc/layout_routed.png
 
 ORFS_WORK := $(abspath $(BUILD))/orfs
 RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/lde/base
+REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/lde/base
 STAMPS := $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE)
@@ -24,7 +27,8 @@ GRT_INPUTS := $(BUILD)/cts.odb flow/config.mk flow/layers.tcl flow/global_route.
 ROUTE_INPUTS := $(BUILD)/grt.odb flow/config.mk flow/detail_route.tcl
 FINAL_INPUTS := $(BUILD)/route.odb flow/config.mk
 
-.PHONY: synth floorplan place cts grt route final gds picture check-floorplan check-route early FORCE
+.PHONY: synth floorplan place cts grt route final gds picture check-floorplan check-route check-insertion early \
+  signoff-run signoff FORCE
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -33,7 +37,7 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-picture: $(PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE)
 
 check-floorplan: $(BUILD)/place.odb
 	python3 tests/check_floorplan.py --def $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def
@@ -105,19 +109,50 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.sha
 
 $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(REPORTS)/5_route_drc.rpt $(BUILD)/route_drc.rpt
 	cp $(RESULTS)/5_route.odb $@
 
 $(BUILD)/final.def: $(STAMPS)/final.sha
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
 	cp $(RESULTS)/6_final.def $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $@
 
+check-route: $(BUILD)/final.def
+	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/route_drc.rpt --out $(BUILD) \
+	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC)
+
+check-insertion: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef SDC="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" LIMIT=3.0 \
+	  openroad -exit -no_init -threads 8 tests/check_insertion.tcl > $(BUILD)/check_insertion.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(BUILD)/check_insertion.log; exit $$status
+
+signoff-run: $(BUILD)/final.gds
+	signoff run signoff/lde.toml
+
+# every stage from the checkout to GDS, the sign-off command, then the project's own checks
+OWN_CHECKS := tests/run_scan_shift.sh tests/run_four_state.sh tests/check_power.py
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/lde.toml || status=1; \
+	$(MAKE) --no-print-directory check-insertion || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if [ ! -f $$check ]; then echo "FAIL $$check is missing"; status=1; continue; fi; \
+	  case $$check in *.py) python3 $$check ;; *) bash $$check ;; esac || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 # cells vanish from the drawing below some 1200 pixels, so it is drawn large and then reduced
 $(PICTURE): $(BUILD)/place.odb flow/picture.tcl
 	DEF=$(BUILD)/place.def IMAGE=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 	  > $(BUILD)/place.png.log 2>&1
 	convert $(BUILD)/place.png -resize 800x -colors 16 $@
+
+$(ROUTED_PICTURE): $(BUILD)/final.def flow/picture_routed.tcl
+	DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl \
+	  > $(BUILD)/final.png.log 2>&1
+	convert $(BUILD)/final.png -resize 800x -colors 32 $@
