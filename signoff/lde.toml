@@ -1,10 +1,16 @@
 include = "signoff/lde.limits.toml"
 design = "design.json"
+# a flat block of 120,000 cells: each tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/lde/synth.v"
 def = "build/lde/final.def"
 gds = "build/lde/final.gds"
+
+# the extra rules run on one core for hours at this size; a release still runs them
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
