@@ -631,7 +631,6 @@ module lde_bench #(
   bit mv_reset_hit = 0;
   bit mv_offer_junk = 0;
   int mv_frames_open = 0;
-  int mv_delay = 0;
 
   always @(negedge core_rst_n)
     mv_reset_hit = 1'b1;
@@ -653,7 +652,7 @@ module lde_bench #(
       mv_valid <= 1'b1;
       mv_data <= {1'b0, 15'($urandom)};
     end else if (mv_enable && mv_next < mv_count && int'(mv_words[mv_next][23:16]) < mv_frames_open
-                 && core_cycle >= rx_start_last + mv_delay && (!mv_gaps || $urandom_range(3) != 0)) begin
+                 && (!mv_gaps || $urandom_range(3) != 0)) begin
       mv_offer_junk = 1'b0;
       mv_valid <= 1'b1;
       mv_data <= mv_words[mv_next][15:0];
@@ -2179,8 +2178,6 @@ module lde_bench #(
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("mv_delay=%d", mv_delay))
-      mv_delay = 0;
     void'($urandom(seed));
     build_tables();
     reg_model_reset();
