@@ -7,3 +7,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 006,fac73aa,synth,-1.590,-481.049,,,,3527988,107723,first synthesis of the committed RTL (a80bcd3); 100811 cells without its 6912 buffers; 14423 flops; 15 inferred clock gates; the synthesis tool's own estimate
 007,5e9532c,place,0.188,0.000,-0.210,,,3822580,118529,die 2948.40 x 1965.60 sized from run 006; starting utilization 62.4%; 67.2% after placement
 008,544ccef,place,0.404,0.000,-0.276,,,3819096,118320,each read-data flop in the row nearest its pin; 67.1% after placement; early sign-off PARTIAL
+009,d3f7a93,cts,-2.116,-3.010,0.100,,,,,CTS_BUF_DISTANCE 150 (raised to 151.2): insertion 4.70 to 4.82 ns over 42 to 58 cells; rx_valid to the root gate enable fails; the flow's estimate after repair
+010,d3f7a93,grt,,,,68437,,,,tree at 800 um (1.95 to 2.06 ns); grid vias along the Metal5 straps close every vertical track; global routing stopped
+011,0603c17,route,-0.038,-0.038,0.010,7,0,3818754,,straps between rails; first routed GDS; sign-off slack and clocks only; 9 scan inputs without a port buffer
