@@ -370,7 +370,12 @@ module lde_filter
 
   always_comb begin
     result_next = result_word;
-    result_next[16*f10_field +: 16] = f10_block;
+    // a field is chosen by constant offsets, since a variable offset on the left becomes a shift by a negative amount in one reading of the RTL
+    for (int field = 0; field < 4; field++) begin
+      if (f10_field == 2'(field)) begin
+        result_next[16*field +: 16] = f10_block;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -359,7 +359,12 @@ module lde_hblur
 
   always_comb begin
     out_next = out_word;
-    out_next[16*b4_field +: 16] = {blurred, 4'd0};
+    // a field is chosen by constant offsets, since a variable offset on the left becomes a shift by a negative amount in one reading of the RTL
+    for (int field = 0; field < 4; field++) begin
+      if (b4_field == 2'(field)) begin
+        out_next[16*field +: 16] = {blurred, 4'd0};
+      end
+    end
   end
 
   logic       write_pending;
