@@ -22,7 +22,8 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FUNC_SDC) tools/tools.mk flow/config.mk f
   flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
   flow/place.tcl
-CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_ports.tcl $(FUNC_SDC)
+CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_ports.tcl flow/port_buffers.tcl \
+  $(FUNC_SDC)
 GRT_INPUTS := $(BUILD)/cts.odb flow/config.mk flow/layers.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/grt.odb flow/config.mk flow/detail_route.tcl
 FINAL_INPUTS := $(BUILD)/route.odb flow/config.mk

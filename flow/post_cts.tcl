@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source [file join $::env(PROJECT_FLOW) scan_ports.tcl]
+source [file join $::env(PROJECT_FLOW) port_buffers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -9,22 +9,3 @@ unset_path_exceptions -hold -from [concat $core_chains $ring_chain]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $core_chains
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 $ring_chain
 
-# scan_in joins its chain straight at a flop, so each port gets a buffer of its own next to its pin
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach port [concat $core_chains $ring_chain] {
-  set name [get_full_name $port]
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
-  }
-  if {$buffered} continue
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {max([$core xMin], min([$core xMax], [$pin xMin])) / 1000.0}]
-  set y [expr {max([$core yMin], min([$core yMax], [$pin yMin])) / 1000.0}]
-  set index [string trim [string range $name [string first \[ $name] end] {[]}]
-  insert_buffer -net [get_nets -of_objects $port] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
-    -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
-}
