@@ -1,10 +1,8 @@
 #!/bin/bash
-# one line per step, then the count; a step that cannot run counts as failed
+# function checks and the layout flow run side by side; each step prints one line, then the count
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.result
 
 step() {
   local name="$1"
@@ -12,27 +10,43 @@ step() {
   local log="build/ci/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:" | tee "build/ci/$name.result"
     tail -25 "$log" | sed 's/^/    /'
   fi
 }
 
-for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator klayout; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator klayout yosys; do
   step "tool-$tool" command -v "$tool"
 done
 
-step model-check make model-check
-step signoff-function signoff run signoff/lde.toml --only lock,design,bench
-step lanes2 bash tests/run_lanes2.sh
-step flow make place
-step floorplan-check make check-floorplan
-step early make early
+# function: model, bench, mutants, coverage and the two-lane build
+function_checks() {
+  step model-check make model-check
+  step cases make cases
+  step bench signoff run signoff/lde.toml --only lock,design,bench -j 4 --out build/signoff/ci_bench
+  step lanes2 bash tests/run_lanes2.sh
+  step mutants signoff run signoff/lde.toml --only mutants -j 4 --out build/signoff/ci_mutants
+  step coverage signoff run signoff/lde.toml --only coverage -j 2 --out build/signoff/ci_coverage
+}
 
-echo "failed steps: ${failures[*]:-none}"
+# layout: full size through detailed routing, then its checks and the equivalence proof
+layout_checks() {
+  step place make place
+  step floorplan-check make check-floorplan
+  step early make early
+  step route make final
+  step route-check make check-route
+  step eqcheck make eqcheck
+}
+
+function_checks &
+layout_checks &
+wait
+
+passed=$(grep -l "^PASS" build/ci/*.result | wc -l)
+failed=$(grep -l "^FAIL" build/ci/*.result | wc -l)
+echo "failed steps: $(grep -l '^FAIL' build/ci/*.result | xargs -r -n1 basename | sed 's/.result//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
