@@ -55,6 +55,7 @@
       "+test=geometry",
       "+test=levels",
       "+test=update",
+      "+test=map_rows",
       "+test=ring"
     ]
   },

@@ -297,7 +297,7 @@ def case_update():
                 + [(lde.RELEASE, 8)]
         elif f == 3:
             writes = [(lde.BLUR + k, c) for k, c in enumerate([128, 48, 16, 0, 0])] \
-                + [(0x0025, 0x5A), (0x0200, 0x33)]
+                + [(0x0025, 0x5A), (0x0200, 0x33), (0x01C0, 0x5A)]
         else:
             writes = knot_writes(lde.DECODE_KNOT, gamma_knots(2.0, lde.DECODE_START, 65535)) \
                 + knot_writes(lde.FRONT_KNOT, gamma_knots(1 / 2.0, lde.FRONT_START, 4092)) \
@@ -306,6 +306,51 @@ def case_update():
         vectors = field(int(rng.integers(1000)), {0: (0, 1), 1: (0, -1)})
         frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
                                  writes=writes, vectors=vectors))
+    return lanes, frames
+
+
+SLOPE = [(110, 60, 300, 40), (90, 40, 340, 30), (70, 80, 260, 20)]
+
+
+def flat_image(width, height, code):
+    image = np.full((height, 32 * width, 3), code, dtype=np.int64)
+    image[:, ::7, 1] += 40
+    image[::5, :, 2] -= 30
+    return image
+
+
+def case_map_rows():
+    lanes, width, height = 4, 9, 130
+    objects = lamps(width, height, 81, 3)
+    frames = []
+
+    # five map rows and three column groups, the last one column wide, with steep vertical
+    # slopes in dark levels
+    for f in range(2):
+        image = render(width, height, f, SLOPE, objects, 1000 + f)
+        writes = []
+        if f == 0:
+            writes = geometry_writes(width, height) + word_writes(lde.MIN_LEVEL, 1) + UPDATE
+        frames.append(frame_spec(image, lanes, gap=64 if f == 0 else NORMAL_GAP,
+                                 writes=writes))
+
+    # hold and release on a small map, with an overrun behind most frames
+    small_width, small_height = 3, 32
+    bright = flat_image(small_width, small_height, 700)
+    dark = flat_image(small_width, small_height, 150)
+    steps = [(2, bright), (0, bright), (1, bright), (0, dark), (1, dark), (0, dark),
+             (1, dark), (0, bright), (1, bright), (0, dark), (0, dark)]
+    for f, (kind, image) in enumerate(steps):
+        writes = []
+        gap = NORMAL_GAP
+        if kind == 2:
+            writes = geometry_writes(small_width, small_height) + [(lde.HOLD, 4), (lde.ATTACK, 255),
+                                                                   (lde.RELEASE, 255)] \
+                + word_writes(lde.CUT_THRESHOLD, 0xFFF) + UPDATE
+            gap = 2 * (height * 32 * width // lanes + NORMAL_GAP)
+        if kind == 1:
+            gap = OVERRUN_GAP
+        frames.append(frame_spec(image, lanes, kind=kind, gap=gap, writes=writes))
     return lanes, frames
 
 
@@ -336,6 +381,7 @@ CASES = {
     'levels': case_levels,
     'update': case_update,
     'lanes2': case_lanes2,
+    'map_rows': case_map_rows,
 }
 
 
@@ -447,9 +493,14 @@ followed, and its front and back word counts.
    * - ``update``
      - Attack, release, hold, threshold, blur and table changes between frames, a
        saturating blur, a write taken without ``UPDATE``, a write rejected while an
-       update is pending, and writes to reserved and unmapped addresses.
+       update is pending, and writes to reserved and unmapped addresses, one of them in the
+       table page.
    * - ``lanes2``
      - Two lanes, so each back row goes out whole in the even line.
+   * - ``map_rows``
+     - A map of nine columns and five rows with steep vertical slopes in dark levels, then
+       after idle a three-column map that rises, falls for a hold of four frames with full
+       attack and release and no scene cut, rises and falls again, with four overrun frames.
 
 The expected outputs assume that a display-off cycle writes ``CONTROL`` as last written
 with bit 2 set, then as last written, each followed by ``UPDATE``, and that every vector

@@ -2182,7 +2182,7 @@ module lde_bench #(
     build_tables();
     reg_model_reset();
     case (test_name)
-      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2":
+      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
         test_case(test_name, test_name != "workload" && test_name != "overrun",
                   test_name == "mv_edges" || test_name == "overrun" || test_name == "update",
                   test_name == "workload");
