@@ -65,3 +65,8 @@ reason = "frame, overrun and geometry-error counts in Gray code, through two-flo
 scheme = "qualified"
 from = ["u_regfile.*"]
 reason = "the register file stays still from the update write until the acknowledge returns, and the shadows load it through the shadow clock gate, whose enable follows the synchronized request"
+
+[[coverage.exclude]]
+module = "lde_map_engine"
+text = ["default: begin"]
+reason = "the pass sequencer has six states in three bits and every assignment names one of them, so no input reaches the codes that the default item catches"
