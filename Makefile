@@ -116,8 +116,8 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha
 $(BUILD)/final.def: $(STAMPS)/final.sha
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
-	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
 	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
 
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(ORFS) do-gds

@@ -98,15 +98,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 # In shift mode scan_en holds every functional input of the flops, so only the main mode counts.
+# There a scan input is no endpoint while its flop's scan enable is held at 0.
 if {$::env(MODE) eq "func"} {
   with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
   set count 0
+  set held 0
   foreach line [split $unconstrained "\n"] {
-    if {[string trim $line] eq "" || [string match "Warning*" $line]} continue
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name]} continue
+    if {[regexp {^(.*)/SCD$} $name -> flop]} {
+      set enable [get_pins -quiet $flop/SCE]
+      if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "0"} {
+        incr held
+        continue
+      }
+    }
     incr count
-    if {$count <= 20} { result unconstrained [string trim $line] }
+    if {$count <= 20} { result unconstrained $name }
   }
   result unconstrained_endpoints $count
+  result held_scan_inputs $held
 }
 
 # slack by corner
