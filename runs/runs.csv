@@ -10,3 +10,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 009,d3f7a93,cts,-2.116,-3.010,0.100,,,,,CTS_BUF_DISTANCE 150 (raised to 151.2): insertion 4.70 to 4.82 ns over 42 to 58 cells; rx_valid to the root gate enable fails; the flow's estimate after repair
 010,d3f7a93,grt,,,,68437,,,,tree at 800 um (1.95 to 2.06 ns); grid vias along the Metal5 straps close every vertical track; global routing stopped
 011,0603c17,route,-0.038,-0.038,0.010,7,0,3818754,,straps between rails; first routed GDS; sign-off slack and clocks only; 9 scan inputs without a port buffer
+012,7b64e1d,route,0.110,0.000,0.050,20,0,3818754,116014,first whole sign-off: FAIL on mutants (bench on the RTL as Yosys reads it) and port buffers of rx_frame_start and 4 scan outputs; DRC and LVS pass; insertion 1.698 ns
