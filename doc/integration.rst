@@ -1,0 +1,90 @@
+Integration
+===========
+
+``lde`` is delivered as one hardened block for the timing controller's top level. It
+sits between the link receiver, which drives its pixel input from the west, and the front
+panel output and the back-panel serializer, which take its outputs on the east. The
+frame-rate converter's vector stream and the configuration ring enter from the north.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Notes
+   * - ``core_clk``
+     - 128 MHz, the panel pixel rate over four
+     - Enters at the south edge, in the gap of the outer SRAM row. The block's tree
+       starts at this pin and includes the datapath's root clock gate.
+   * - ``ring_clk``
+     - 27 MHz, asynchronous
+     - Enters at the north edge with the ring ports.
+   * - ``core_rst_n``, ``ring_rst_n``
+     - Asynchronous, active low
+     - Each must stay low for at least 160 ns with both clocks running. Either may be
+       asserted alone.
+
+Port delays count from the mean clock arrival at the block's registers, so the top
+level balances ``core_clk`` to that mean, not to the pin. The mean arrival at the slow
+corner is given with each sign-off run in ``runs/``.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the block
+   * - ``rx_*``
+     - input delay up to 3.1 ns
+   * - ``front_*``
+     - output delay up to 3.5 ns
+   * - ``back_*``
+     - output delay up to 4.3 ns
+   * - ``mv_*``
+     - 3.9 ns in and out
+   * - ``ring_*``
+     - 15 ns in and out, in the ring clock
+   * - ``scan_*``
+     - 8 ns in and out, shift mode only
+
+Every switching port has a buffer beside its pin. Inputs are timed with a
+``sg13g2_buf_4`` driver and outputs with a 20 fF load.
+
+Power
+-----
+
+The block's supply pins are the TopMetal1 straps ``VDD`` and ``VSS``, which run north to
+south across the whole block. The top level connects them from TopMetal2, which the block
+leaves free. The SRAMs' supplies are joined inside the block by Metal5 straps. The
+static drop inside the block stays far below its share of the 3% limit at the sign-off
+workload, so most of that limit remains for the top level's grid.
+
+Modes
+-----
+
+In functional mode ``scan_en`` must be held at 0. In shift mode it is 1, both clocks run
+at 25 MHz, every clock gate passes the clock and the internal resets are held inactive.
+The 17 chains are listed by ``scan_in`` and ``scan_out`` index. Chains 0 to 15 are in the
+core clock domain and chain 16 in the ring clock domain, so no chain needs a lockup
+latch.
+
+Configuration
+-------------
+
+The register map and the update protocol are given in the interface document. The block
+answers every packet whose hop count reaches zero at it, so it can stand anywhere on the
+ring. Software should write the tables and settings, write ``UPDATE`` and wait for it to
+read 0 before starting video. Writes made while an update is pending are rejected and
+reported in ``STATUS``.
+
+Views
+-----
+
+``make gds`` builds the GDS, and the flow leaves the final netlist, SPEF and SDC in
+``build/lde/``. Figures that rest on the SRAMs' behavioral models, such as their share of
+power, are estimates.
