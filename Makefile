@@ -157,3 +157,4 @@ $(ROUTED_PICTURE): $(BUILD)/final.def flow/picture_routed.tcl
 	DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture_routed.tcl \
 	  > $(BUILD)/final.png.log 2>&1
 	convert $(BUILD)/final.png -resize 800x -colors 32 $@
+include flow/views.mk
