@@ -120,3 +120,49 @@ Second review
      - A marker word (``16'h8000``, dy of -128 being outside any map) returns the write
        address to 0. A field is used only when complete.
      - ``mv_edges``
+
+Found in verification
+---------------------
+
+These faults were found after the reviews, by the bench or at integration, and were fixed
+in the RTL and the specification. The specification was reviewed again for each change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With 2 lanes a full line is 1,920 clocks, which a 10-bit pixel clock index could not
+       count, so pooling and the back output broke above 64 blocks of width.
+     - serious
+     - The index is 11 bits wide.
+     - the two-lane bench
+   * - V2
+     - A frame cut short set the measured frame period, so an ordinary blank after it could
+       put the block to sleep and lose the next frame.
+     - minor
+     - The idle timeout is measured over complete frames only.
+     - ``geometry``
+   * - V3
+     - The frame start at which an update loads display off still gave one output clock.
+     - minor
+     - That frame start is not taken.
+     - ``idle``
+   * - V4
+     - A frame that started right after the previous one let its vectors into the memory
+       before the previous frame's filter pass had read its field.
+     - serious
+     - ``mv_ready`` is low from the last pixel of a pooled frame until its filter pass ends.
+     - ``overrun``
+   * - V5
+     - A table load at a frame start that followed the previous frame by fewer clocks than
+       the pipeline is deep changed that frame's last pixels.
+     - minor
+     - Each gamma stage keeps its own copy of its table, loaded with the frame's first
+       pixel.
+     - ``update``
