@@ -111,8 +111,8 @@ Ports
      - shift
      - Scan chain outputs. Tied low in the RTL, connected when the chains are stitched.
 
-Port timing is given in the specification's timing section. Input and output delays count
-from the mean clock arrival at the block's registers.
+Port budgets are given in the specification, section Budgets. Input and output delays
+count from the mean clock arrival at the block's registers.
 
 Pixel stream
 ------------

@@ -473,6 +473,42 @@ flop, which leaves about 0.7 ns for the wire before the derate. The read data is
 therefore registered in flops placed beside the macro's pin edge, with no logic before
 them.
 
+.. list-table:: Port budgets (delay outside the block, from the mean clock arrival)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``rx_*``
+     - ``core_clk``
+     - 3.1 ns
+     -
+   * - ``front_*``
+     - ``core_clk``
+     -
+     - 3.5 ns
+   * - ``back_*``
+     - ``core_clk``
+     -
+     - 4.3 ns
+   * - ``mv_*``
+     - ``core_clk``
+     - 3.9 ns
+     - 3.9 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 15 ns
+     - 15 ns
+   * - ``scan_*`` (shift mode)
+     - both, 40 ns
+     - 8 ns
+     - 8 ns
+
+Every input is driven by a ``sg13g2_buf_4`` and every output carries 20 fF. Setup
+uncertainty is 0.23 ns and hold uncertainty 0.05 ns on every clock, with 5% on-chip
+variation, at the slow corner (1.08 V, 125 C) and the fast corner.
+
 Port budgets count from the mean clock arrival at the block's registers, so clock
 insertion delay, at most 3.0 ns at the slow corner with the root gate, does not reduce
 them. A 3.1 ns pixel input leaves 4.48 ns for the wire to the input register, and a 4.3 ns
