@@ -11,3 +11,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 010,d3f7a93,grt,,,,68437,,,,tree at 800 um (1.95 to 2.06 ns); grid vias along the Metal5 straps close every vertical track; global routing stopped
 011,0603c17,route,-0.038,-0.038,0.010,7,0,3818754,,straps between rails; first routed GDS; sign-off slack and clocks only; 9 scan inputs without a port buffer
 012,7b64e1d,route,0.110,0.000,0.050,20,0,3818754,116014,first whole sign-off: FAIL on mutants (bench on the RTL as Yosys reads it) and port buffers of rx_frame_start and 4 scan outputs; DRC and LVS pass; insertion 1.698 ns
+013,7a04097,route,0.095,0.000,0.070,9,0,3819511,116222,whole sign-off PASS (extra DRC rules and density not run); every switching port buffered; insertion 1.780 ns
