@@ -70,6 +70,11 @@ over 3.0 ns, in both modes), and so did ``make check-route`` (router violations 
 unrouted net, no unconnected supply pin, no unconstrained endpoint, setup +0.226 ns and hold
 +0.076 ns on the flow's own extraction, 10.5 minutes).
 
+The root gate stands beside the ``core_clk`` pin, so its clock arrives 0.012 ns after the
+port while ``rx_valid``'s 3.1 ns input delay counts from the mean arrival of 1.668 ns. That
+path still meets setup at the slow corner with 0.821 ns to spare (timed in OpenROAD on the
+final DEF and the flow's parasitics).
+
 Not checked: the kit's extra DRC rules (``[decks] extra_rules = false``) and the density
 rules, which the sign-off left out and noted. ``make signoff`` was not run as one command
 from a clean checkout; its stages, the sign-off command and the insertion check were run one
