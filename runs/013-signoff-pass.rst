@@ -75,6 +75,10 @@ port while ``rx_valid``'s 3.1 ns input delay counts from the mean arrival of 1.6
 path still meets setup at the slow corner with 0.821 ns to spare (timed in OpenROAD on the
 final DEF and the flow's parasitics).
 
+The project's gate-level checks of this layout's netlist passed too: ``make scan-shift``
+(17 chains, 29,664 flop values), ``make four-state`` (no control sample unknown) and
+``make power`` (104.9 mW at full load, idle 1.44% and display off 1.68% of it).
+
 Not checked: the kit's extra DRC rules (``[decks] extra_rules = false``) and the density
 rules, which the sign-off left out and noted. ``make signoff`` was not run as one command
 from a clean checkout; its stages, the sign-off command and the insertion check were run one
