@@ -141,6 +141,7 @@ signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/lde.toml || status=1; \
 	$(MAKE) --no-print-directory check-insertion || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if [ ! -f $$check ]; then echo "FAIL $$check is missing"; status=1; continue; fi; \
 	  case $$check in *.py) python3 $$check ;; *) bash $$check ;; esac || { echo "FAIL $$check"; status=1; }; \
