@@ -125,11 +125,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 check-route: $(BUILD)/final.def
 	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/route_drc.rpt --out $(BUILD) \
-	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC)
+	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --openroad $(PNR_EXE)
 
 check-insertion: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef SDC="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" LIMIT=3.0 \
-	  openroad -exit -no_init -threads 8 tests/check_insertion.tcl > $(BUILD)/check_insertion.log 2>&1; \
+	  $(PNR_RUN) -no_init tests/check_insertion.tcl > $(BUILD)/check_insertion.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(BUILD)/check_insertion.log; exit $$status
 
 signoff-run: $(BUILD)/final.gds

@@ -1,4 +1,4 @@
-# usage: openroad -exit -no_init tests/check_insertion.tcl, with DEF, SDC (modes as name=file, space
+# usage: the layout tool with -exit -no_init tests/check_insertion.tcl, with DEF, SDC (modes as name=file, space
 # separated), LIMIT in ns and, where parasitics are not to be extracted from the DEF, SPEF
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

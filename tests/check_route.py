@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--name", default="lde")
     parser.add_argument("--out", default="build/lde")
-    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--openroad", default="openroad", help="the layout tool that runs tests/check_route.tcl")
     arguments = parser.parse_args()
     for path in (arguments.def_file, arguments.spef):
         if not os.path.exists(path):
