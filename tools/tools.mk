@@ -7,3 +7,12 @@ PNR_RUN = $(PNR_EXE) -exit -threads 8
 
 # simulation of netlists: scan shift, four-state and power activity
 SIM_RUN = poppy sim -nospecify --threads 4 --build-threads 4
+
+# commands that CI checks for before it starts
+TOOL_COMMANDS = signoff gatesyn laypnr poppy eqcheck openroad verilator klayout yosys
+export TOOL_COMMANDS
+
+# equivalence of a netlist of the layout with the RTL, the final one unless GATES_DESIGN names another
+.PHONY: equivalence
+equivalence:
+	bash tools/eqcheck/run.sh $(GATES_DESIGN)
