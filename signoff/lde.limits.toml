@@ -94,10 +94,10 @@ min = 4000
 figure = "bench_max_latency_clocks"
 max = 20
 
-# outline
+# outline: 3:2 at 62% starting utilization, fixed at RTL freeze (2948.40 x 1965.60 um)
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5800000
 
 [[goal]]
 figure = "die_aspect"
