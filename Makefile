@@ -1,11 +1,13 @@
 include tools/tools.mk
 include tests/tests.mk
 include tests/gates.mk
+include eco/eco.mk
 
 BUILD ?= build/lde
 RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FUNC_SDC := constraints/lde_func.sdc
 SHIFT_SDC := constraints/lde_shift.sdc
+FLOW_SDC := flow/lde_flow.sdc
 PICTURE := doc/layout_placed.png
 ROUTED_PICTURE := doc/layout_routed.png
 
@@ -18,12 +20,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 WRITE_DEF = ODB=$(1) DEF=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1
 
 SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FUNC_SDC) tools/tools.mk flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk flow/config.mk flow/floorplan.tcl \
   flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
   flow/place.tcl
 CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_ports.tcl flow/port_buffers.tcl \
-  $(FUNC_SDC)
+  $(FLOW_SDC) $(FUNC_SDC)
 GRT_INPUTS := $(BUILD)/cts.odb flow/config.mk flow/layers.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/grt.odb flow/config.mk flow/detail_route.tcl
 FINAL_INPUTS := $(BUILD)/route.odb flow/config.mk
@@ -82,7 +84,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 $(BUILD)/synth.odb: $(BUILD)/synth.v
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp $(RESULTS)/1_synth.odb $@
 	$(call WRITE_DEF,$@,$(BUILD)/synth.def)
@@ -135,16 +137,14 @@ check-insertion: $(BUILD)/final.def
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/lde.toml
 
-# every stage from the checkout to GDS, the sign-off command, then the project's own checks
-OWN_CHECKS := tests/run_scan_shift.sh tests/run_four_state.sh tests/check_power.py
+# every stage from the checkout to GDS, the sign-off command with the release bars, then the project's own checks
+SIGNOFF_FLAGS ?= --release -j 8
+OWN_CHECKS := check-insertion check-floorplan scan-shift four-state power equivalence
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/lde.toml || status=1; \
-	$(MAKE) --no-print-directory check-insertion || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	signoff run signoff/lde.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  if [ ! -f $$check ]; then echo "FAIL $$check is missing"; status=1; continue; fi; \
-	  case $$check in *.py) python3 $$check ;; *) bash $$check ;; esac || { echo "FAIL $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -14,10 +14,7 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # functional mode
-if {![info exists ::env(SCAN_EN_FREE)]} {
-  # scan_en is held low outside shift mode; the layout flow sets SCAN_EN_FREE so that the shift paths get hold repair
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

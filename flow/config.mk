@@ -8,8 +8,7 @@ export DESIGN_NAME = lde
 export DESIGN_NICKNAME = lde
 export PLATFORM = ihp-sg13g2
 export SYNTH_NETLIST_FILES = $(BUILD)/synth.v
-export SDC_FILE = $(PROJECT)/constraints/lde_func.sdc
-export SCAN_EN_FREE = 1
+export SDC_FILE = $(PROJECT)/flow/lde_flow.sdc
 export NUM_CORES = 8
 
 # macros and corners
@@ -57,7 +56,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC = $(PROJECT)/constraints/lde_func.sdc
+export FLOW_SDC = $(PROJECT)/flow/lde_flow.sdc
 export PROJECT_FLOW = $(PROJECT)/flow
 
 # routing

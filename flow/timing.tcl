@@ -7,7 +7,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist R
   read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_db $::env(ODB)
-unset -nocomplain ::env(SCAN_EN_FREE)
+
 read_sdc constraints/lde_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
