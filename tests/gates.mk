@@ -3,7 +3,7 @@
 GATES_DESIGN ?= $(BUILD)/final.def
 export SIM_RUN PNR_RUN
 
-.PHONY: scan-shift four-state power eqcheck
+.PHONY: scan-shift four-state power
 
 scan-shift:
 	bash tests/run_scan_shift.sh $(GATES_DESIGN)
@@ -13,6 +13,3 @@ four-state:
 
 power:
 	python3 tests/check_power.py $(GATES_DESIGN)
-
-eqcheck:
-	bash tools/eqcheck/run.sh $(GATES_DESIGN)

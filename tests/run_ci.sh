@@ -17,7 +17,11 @@ step() {
   fi
 }
 
-for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator klayout yosys; do
+# the list comes from the make include of the tools, so a run outside make has none
+if [ -z "$TOOL_COMMANDS" ]; then
+  echo "FAIL tool list: TOOL_COMMANDS is not set; run this through make ci" | tee build/ci/tools.result
+fi
+for tool in $TOOL_COMMANDS; do
   step "tool-$tool" command -v "$tool"
 done
 
@@ -38,7 +42,7 @@ layout_checks() {
   step early make early
   step route make final
   step route-check make check-route
-  step eqcheck make eqcheck
+  step equivalence make equivalence
 }
 
 function_checks &

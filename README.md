@@ -76,7 +76,7 @@ link to a scratch folder.
 | `make picture` | `doc/layout_placed.png` and `doc/layout_routed.png` |
 | `make model-check` | Reference tables against gamma 2.2 and the front and back product |
 | `make bench` | Lock, design and bench checks of the sign-off command |
-| `make scan-shift four-state power eqcheck` | Netlist checks: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
+| `make scan-shift four-state power equivalence` | Netlist checks: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
 | `make signoff` | Every stage to GDS, the whole sign-off run and the project's own checks |
 | `make ci` | The test command: everything CI runs |
 
