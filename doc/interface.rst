@@ -290,10 +290,11 @@ Multi-byte fields are little-endian. Bits that are not listed read 0 and ignore 
      - 256
      - Scene-cut threshold on the frame mean, 12 bits, in level units.
    * - 0x0025, 0x0026
-     - reserved
-     - R
-     - 0
-     - Reserved for a later filter threshold, 12 bits. Reads 0.
+     - ``FAST_THRESHOLD``
+     - RW
+     - 4095
+     - Fast-attack threshold, 12 bits, in level units (ECO revision). In the base
+       revision the address is reserved, reads 0 and ignores writes.
    * - 0x0030 to 0x0034
      - ``BLUR0`` to ``BLUR4``
      - RW

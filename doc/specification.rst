@@ -189,6 +189,33 @@ hold length ``HL``:
 The difference ``p - q`` is formed ahead of the case select, and a later "take ``p``"
 condition joins the scene-cut row.
 
+Fast attack
+~~~~~~~~~~~
+
+The ECO revision adds fast attack, so that a block that brightens sharply reaches its new
+level in one frame. It has a 12-bit threshold ``T`` (``FAST_THRESHOLD`` in the interface
+document). A block takes fast attack when::
+
+    p > q and (p - q) > T
+
+The comparison is strictly greater, on the same ``p`` and ``q`` as the table above, so
+``q`` is the level fetched at the block's motion vector. Fast attack gives ``q' = p`` and
+``h' = 0``. The rows are tried in this order: scene cut, fast attack, then the three rows
+of the table. A scene cut gives the same result, so the order matters only for the
+record. A held block (``h > 0``) that takes fast attack leaves its hold at once.
+
+``p - q`` is at most 4095, so the reset value ``T = 4095`` never takes fast attack. With
+``T`` at its reset value the ECO revision gives exactly the base revision's map, front
+pixels and back pixels. ``T = 0`` takes fast attack for every rise.
+
+``T`` reaches the core through the same update and shadow load as the other filter
+settings, and the map engine latches it with them when a pooled frame ends, ahead of
+that frame's filter pass. A new value therefore applies from the first filter pass after
+its load, to every block of that pass, held or not. A write of ``FAST_THRESHOLD`` while
+the register file holds for an update is rejected like any other write during a hold
+(``STATUS`` bit 1), and the update loads the value from before the write. The base
+revision has no fast attack, and its register at the same address reads 0.
+
 Blur
 ----
 
