@@ -14,5 +14,7 @@ export TOOL_COMMANDS
 
 # equivalence of a netlist of the layout with the RTL, the final one unless GATES_DESIGN names another
 .PHONY: equivalence
+# EQUIV_DESIGN_JSON, EQUIV_SYNTH and EQUIV_WORK name another revision's sources, netlist and folder
 equivalence:
-	bash tools/eqcheck/run.sh $(GATES_DESIGN)
+	EQUIV_DESIGN_JSON=$(EQUIV_DESIGN_JSON) EQUIV_SYNTH=$(EQUIV_SYNTH) EQUIV_WORK=$(EQUIV_WORK) \
+	  bash tools/eqcheck/run.sh $(GATES_DESIGN)

@@ -3,11 +3,12 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 project=$PWD
 design=${1:-build/lde/final.def}
-flow_netlist=build/lde/synth.v
+design_json=${EQUIV_DESIGN_JSON:-design.json}
+flow_netlist=${EQUIV_SYNTH:-build/lde/synth.v}
 start=$SECONDS
 
 # eqcheck refuses paths through a link and inputs in its own folder
-work=$(realpath -m build)/eqcheck
+work=$(realpath -m "${EQUIV_WORK:-build/eqcheck}")
 inputs=$work/in
 rm -rf "$work"
 mkdir -p "$inputs"
@@ -18,7 +19,7 @@ fail() {
 }
 
 [ -f "$design" ] || fail "no such design: $design"
-rtl=$(python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+rtl=$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' "$design_json")
 platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libraries=("$platform/sg13g2_stdcell_slow_1p08V_125C.lib")
