@@ -14,6 +14,7 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # functional mode
+# scan_en is held low outside shift mode
 set_case_analysis 0 [get_ports scan_en]
 
 # port environment
