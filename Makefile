@@ -1,7 +1,6 @@
 include tools/tools.mk
 include tests/tests.mk
 include tests/gates.mk
-include eco/eco.mk
 
 BUILD ?= build/lde
 RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -129,23 +128,40 @@ check-route: $(BUILD)/final.def
 	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/route_drc.rpt --out $(BUILD) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --openroad $(PNR_EXE)
 
+# the base layout unless DESIGN_DEF names another, with the parasitics beside it
+DESIGN_DEF ?= $(BUILD)/final.def
 check-insertion: $(BUILD)/final.def
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final.spef SDC="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" LIMIT=3.0 \
+	DEF=$(DESIGN_DEF) SPEF=$(DESIGN_DEF:.def=.spef) SDC="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" LIMIT=3.0 \
 	  $(PNR_RUN) -no_init tests/check_insertion.tcl > $(BUILD)/check_insertion.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(BUILD)/check_insertion.log; exit $$status
 
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/lde.toml
 
-# every stage from the checkout to GDS, the sign-off command with the release bars, then the project's own checks
+# both revisions from the checkout to GDS, the sign-off command with the release bars on each, then the project's own
+# checks on each layout; any failure fails the target, after every check has run
 SIGNOFF_FLAGS ?= --release -j 8
 OWN_CHECKS := check-insertion check-floorplan scan-shift four-state power equivalence
-signoff: $(BUILD)/final.gds
+.PHONY: signoff-base signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/lde.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	exit $$status
+
+signoff-eco: $(BUILD)/final.gds
+	status=0; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	signoff run signoff/lde_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # cells vanish from the drawing below some 1200 pixels, so it is drawn large and then reduced
@@ -159,3 +175,4 @@ $(ROUTED_PICTURE): $(BUILD)/final.def flow/picture_routed.tcl
 	  > $(BUILD)/final.png.log 2>&1
 	convert $(BUILD)/final.png -resize 800x -colors 32 $@
 include flow/views.mk
+include eco/eco.mk
