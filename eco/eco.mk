@@ -1,15 +1,130 @@
-# the ECO revision's sources: a copy of the base's RTL, model, bench and cases with the patches in eco/ applied
+# the fast-attack ECO revision: its sources are a copy of the base's RTL, model, bench and cases with the
+# patches in eco/ applied, and its layout is the base's final database with a netlist patch placed and routed
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_ORFS_WORK := $(abspath $(ECO_BUILD))/orfs
+ECO_RESULTS := $(ECO_ORFS_WORK)/results/ihp-sg13g2/lde/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ECO_ORFS_WORK) BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=eco
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-checks eco-bench
 
-eco-source:
+eco-source: $(ECO_SRC)/design.json
+eco-synth: $(ECO_BUILD)/synth.v
+eco-patch: $(ECO_BUILD)/edits.tcl
+eco-layout: $(ECO_BUILD)/eco.odb
+eco-final: $(ECO_BUILD)/final.def
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_STAMPS)/source.sha: $(ECO_PATCHES) eco/source.py $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv) design.json FORCE
+	$(stamp)
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl model tb design.json $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/source.py $(ECO_SRC)
+
+# the ECO RTL, synthesized by the base's script
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+	$(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+
+# the base layout's netlist, fillers included, and the patch between the two
+$(ECO_BUILD)/base.v: $(BUILD)/final.def eco/write_netlist.tcl
+	mkdir -p $(ECO_BUILD)
+	ODB=$(BUILD)/final.odb NETLIST=$@ $(PNR_RUN) eco/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py
+	python3 eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
+	  --positions $(BUILD)/final.def --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
+	grep -E "^(new|changed|base|cells)" $(ECO_BUILD)/patch.rpt
+
+# the patch placed and routed on the base's final database, then the stock final report and GDS as a flow variant
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/edits.tcl eco/eco_layout.tcl $(BUILD)/final.def flow/lde_flow.sdc flow/layers.tcl \
+  flow/global_route.tcl
+	mkdir -p $(ECO_RESULTS)
+	BASE_ODB=$(BUILD)/final.odb EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$@ ECO_BUILD=$(ECO_BUILD) \
+	  FLOW_SDC=$(FLOW_SDC) PROJECT_FLOW=$(abspath flow) $(PNR_RUN) eco/eco_layout.tcl > $(ECO_BUILD)/layout.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
+	grep -E "^(ECO cells|nets rerouted)|violations\.$$" $(ECO_BUILD)/layout.log | tail -4
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.odb
+	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final.spef
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
+	$(ORFS_ECO) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# hand-off views of the ECO layout, made as the base's are
+ECO_VIEWS := $(ECO_BUILD)/views
+eco-views: $(ECO_VIEWS)/lde.gds $(ECO_VIEWS)/lde.v $(ECO_VIEWS)/lde.spef $(ECO_VIEWS)/lde.sdc $(ECO_VIEWS)/lde.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/lde_$(corner).lib)
+
+$(ECO_VIEWS)/lde.gds: $(ECO_BUILD)/final.gds
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/lde.v: $(ECO_BUILD)/final.def
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_VIEWS)/lde.spef: $(ECO_BUILD)/final.def
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_BUILD)/final.spef $@
+
+$(ECO_VIEWS)/lde.sdc: $(FUNC_SDC)
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/views.sdc: $(FUNC_SDC)
+	mkdir -p $(ECO_VIEWS)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEWS)/lde_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/views.sdc flow/views.tcl
+	VIEW_CORNER=$* ODB=$(ECO_BUILD)/final.odb SPEF=$(ECO_BUILD)/final.spef VIEW_SDC=$(ECO_VIEWS)/views.sdc \
+	  VIEW_LIB=$@ VIEW_LEF=$(ECO_VIEWS)/lde.lef $(PNR_RUN) flow/views.tcl > $(ECO_VIEWS)/lde_$*.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS)/lde_$*.log; exit 1; }
+
+$(ECO_VIEWS)/lde.lef: $(ECO_VIEWS)/lde_typ.lib
+
+# the ECO configuration's function checks, which CI runs
+eco-bench: $(ECO_SRC)/design.json
+	signoff run signoff/lde_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j 4 --out build/signoff/eco_bench
+
+# the project's own checks on the ECO layout
+ECO_CHECKS := eco-check-insertion eco-check-floorplan eco-scan-shift eco-four-state eco-power eco-equivalence
+.PHONY: $(ECO_CHECKS)
+
+eco-checks:
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-check-insertion: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory check-insertion DESIGN_DEF=$(ECO_BUILD)/final.def
+
+eco-check-floorplan: $(ECO_BUILD)/final.def
+	python3 tests/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan $(BUILD)/floorplan.def
+
+eco-scan-shift eco-four-state eco-power: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory $(@:eco-%=%) GATES_DESIGN=$(ECO_BUILD)/final.def
+
+eco-equivalence: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory equivalence GATES_DESIGN=$(ECO_BUILD)/final.def EQUIV_DESIGN_JSON=$(ECO_SRC)/design.json \
+	  EQUIV_SYNTH=$(ECO_BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/eqcheck

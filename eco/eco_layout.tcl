@@ -1,0 +1,149 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+# slow corner
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_db $::env(BASE_ODB)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# every base cell keeps its place
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    error "[$inst getName] is locked in the base database"
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+source $::env(PROJECT_FLOW)/layers.tcl
+source $::env(PROJECT_FLOW)/global_route.tcl
+global_route -start_incremental
+
+# the netlist patch, which also names the nets whose pins it changes (eco_nets)
+source $::env(EDITS)
+
+# new cells start at the mean place of the cells that they connect to
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    lappend new_cells $inst
+  }
+}
+proc mean_place {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+        continue
+      }
+      lassign [$other_inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+# a new register starts beside the register whose clock leaf and scan chain it joins
+dict for {name anchor} $eco_anchors {
+  set inst [$block findInst $name]
+  $inst setLocation {*}[[$block findInst $anchor] getLocation]
+  $inst setPlacementStatus PLACED
+}
+
+# cells whose inputs are new cells too take two rounds to settle
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst $new_cells {
+    if {[dict exists $eco_anchors [$inst getName]]} {
+      continue
+    }
+    set place [mean_place $inst]
+    if {$place ne {}} {
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![$inst isPlaced]} {
+    error "ECO cell [$inst getName] has no placed neighbour"
+  }
+}
+
+# room: fillers near each new cell go, and the gaps are filled again after placement
+set bin [ord::microns_to_dbu 10.0]
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend fillers "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
+  }
+}
+set removed_fillers 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  for {set dx -2} {$dx <= 2} {incr dx} {
+    for {set dy -2} {$dy <= 2} {incr dy} {
+      set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+      if {![dict exists $fillers $key]} {
+        continue
+      }
+      foreach filler [dict get $fillers $key] {
+        odb::dbInst_destroy $filler
+        incr removed_fillers
+      }
+      dict unset fillers $key
+    }
+  }
+}
+puts "ECO cells [llength $new_cells], fillers removed $removed_fillers"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
+
+# wires of every net whose pins changed
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets rerouted [llength $eco_nets]"
+global_route -end_incremental
+global_connect
+
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_BUILD)/route_drc.rpt
+
+# rerouted wires can break antenna rules again
+if {[check_antennas] > 0} {
+  repair_antennas
+  detailed_placement
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_BUILD)/route_drc.rpt
+}
+check_antennas
+check_placement
+
+write_db $::env(OUT_ODB)
