@@ -25,7 +25,7 @@ for tool in $TOOL_COMMANDS; do
   step "tool-$tool" command -v "$tool"
 done
 
-# function: model, bench, mutants, coverage and the two-lane build
+# function: model, bench, mutants, coverage, the two-lane build and the ECO revision's bench
 function_checks() {
   step model-check make model-check
   step cases make cases
@@ -33,6 +33,7 @@ function_checks() {
   step lanes2 bash tests/run_lanes2.sh
   step mutants signoff run signoff/lde.toml --only mutants -j 4 --out build/signoff/ci_mutants
   step coverage signoff run signoff/lde.toml --only coverage -j 2 --out build/signoff/ci_coverage
+  step eco-bench make eco-bench
 }
 
 # layout: full size through detailed routing, then its checks and the equivalence proof
