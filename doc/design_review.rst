@@ -166,3 +166,73 @@ in the RTL and the specification. The specification was reviewed again for each 
      - Each gamma stage keeps its own copy of its table, loaded with the frame's first
        pixel.
      - ``update``
+
+ECO review
+----------
+
+The fast-attack plan (the ECO document, with the specification and the interface
+document) was reviewed against the requirements alone, by working the threshold at 0, at
+4095 and at reset, a held block, a scene cut, clamped vectors, writes during an update and
+both resets through it. The function itself held in every case. The rows are faults of
+the patch method and of the plan's coverage, and readings of the documents that a bench
+writer could take two ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Random words reach the write and read decodes of 0x0025 in fewer than one pattern
+       in 65,536, so the new write strobe matches a wrong base net whose words are all 0,
+       and the readback register is judged unchanged. The first ECO layout failed the
+       equivalence proof at ``ring_out_data``.
+     - high
+     - A net that a new register reaches is never matched, nor is one whose words hold
+       fewer than 64 ones or zeros in 2,048 patterns. The access address is biased to
+       0x0025 and 0x0026 in two thirds of the patterns. Every patch is proved.
+     - ``make eco-equivalence``
+   * - E2
+     - With ``scan_en`` random, every stitched flop's next state differs from the ECO
+       netlist's, and every cone is copied.
+     - medium
+     - ``scan_en`` is held at 0 in both simulations, and new flops are stitched as a
+       separate step.
+     - ECO patch report, ``make eco-scan-shift``
+   * - E3
+     - The final database is full of fillers, so new cells placed beside fixed ones find
+       no site.
+     - medium
+     - Fillers within 20 um of each new cell are removed, the new cells are legalized with
+       every base cell locked, and the gaps are filled again. Sign-off's frozen check
+       counts the result.
+     - ``lde-eco`` frozen and goals
+   * - E4
+     - A clock leaf that gains a sink is rerouted, which moves the wire of every sink on it.
+     - low
+     - Accepted, since the tree's cells, places and sinks stay as they were. Insertion
+       delay and skew are measured on the ECO layout.
+     - ``make eco-check-insertion``, ``lde-eco`` clocks
+   * - E5
+     - The plan gave the ECO layout no netlist, constraints, abstract or power figures.
+     - low
+     - The ECO revision has its own views and power run.
+     - ``make eco-views``, ``make eco-power``
+   * - E6
+     - A fast-attack flag one block late gives (750, 4) and (500, 0) where (3000, 0) and
+       (600, 1) are right, and no plan test would see it.
+     - medium
+     - Adjacent blocks in one pass take and refuse fast attack.
+     - ``fast_attack`` frames 2 to 4
+   * - A1
+     - A write of 1 to ``STATUS`` bit 1 during a hold can be read as clearing the bit or as
+       a rejected write, and a base-revision write to 0x0025 during a hold as ignored or
+       rejected.
+     - low
+     - The interface document states that every write during a hold is rejected and sets
+       the bit, reserved addresses and ``STATUS`` included.
+     - No run writes ``STATUS`` or 0x0025 during a hold.

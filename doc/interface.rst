@@ -208,7 +208,8 @@ The node acts on the header as follows.
 
 A write that is served while the register file is held (below) is not stored. The packet
 is still acknowledged, so that no later node takes it, and the sticky write-rejected bit
-in ``STATUS`` is set. While ``ring_rst_n`` is low, or the ring domain has not yet left
+in ``STATUS`` is set. This holds for every address, ``STATUS`` and reserved or unmapped
+addresses included, so a write of 1 to ``STATUS`` bit 1 during a hold sets the bit. While ``ring_rst_n`` is low, or the ring domain has not yet left
 reset, ``ring_out_frame`` and ``ring_out_data`` are 0 and no packet is served.
 
 Registers

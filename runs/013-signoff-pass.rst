@@ -70,6 +70,17 @@ over 3.0 ns, in both modes), and so did ``make check-route`` (router violations 
 unrouted net, no unconnected supply pin, no unconstrained endpoint, setup +0.226 ns and hold
 +0.076 ns on the flow's own extraction, 10.5 minutes).
 
+Global routing ended with an overflow of 9 tracks on 8 gcell edges, all horizontal and each
+over by one or two tracks: two at (216, 936) to (252, 994) um beside the west line-buffer
+SRAMs, two at (2023, 338) to (2030, 353) um at the blur-map SRAM pins, and four at (1836,
+1606) to (1865, 1627) um in the channel between the north map banks, where the blur and
+bank data buses cross. The router reported that every one of them still had free tracks
+(``GRT-9010``), since the overflow counts against the capacity that the layer adjustments
+of ``flow/global_route.tcl`` leave, not against the tracks that exist. Detailed routing was
+therefore started. Its first pass left 60,700 violations over the whole die, the fifth
+iteration none, and its report (``5_route_drc.rpt``) is empty. The places of the first
+pass's violations were not compared with the overflow edges.
+
 The root gate stands beside the ``core_clk`` pin, so its clock arrives 0.012 ns after the
 port while ``rx_valid``'s 3.1 ns input delay counts from the mean arrival of 1.668 ns. That
 path still meets setup at the slow corner with 0.821 ns to spare (timed in OpenROAD on the
