@@ -140,7 +140,8 @@ signoff-run: $(BUILD)/final.gds
 
 # both revisions from the checkout to GDS, the sign-off command with the release bars on each, then the project's own
 # checks on each layout; any failure fails the target, after every check has run
-SIGNOFF_FLAGS ?= --release -j 8
+# four cores, since two runs of this size at once exceed the machine's memory
+SIGNOFF_FLAGS ?= --release -j 4
 OWN_CHECKS := check-insertion check-floorplan scan-shift four-state power equivalence
 .PHONY: signoff-base signoff-eco
 signoff:
