@@ -59,8 +59,10 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 rm "$inputs/layout.v"
 
-# synthesis again with its stages; they guide the search and only help if they match the flow's netlist
-gatesyn tools/eqcheck/stages.tcl "$inputs/synth.v" "$inputs/stages" $rtl > "$work/stages.log" 2>&1 \
+# synthesis again with its stages; they guide the search and only help if they match the flow's netlist, so an
+# ECO layout, which is mostly the base's netlist, takes them from the base's sources (EQUIV_STAGES_JSON)
+stages_rtl=$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' "${EQUIV_STAGES_JSON:-$design_json}")
+gatesyn tools/eqcheck/stages.tcl "$inputs/synth.v" "$inputs/stages" $stages_rtl > "$work/stages.log" 2>&1 \
   || fail "synthesis with stages failed, see $work/stages.log"
 if cmp -s "$inputs/synth.v" "$flow_netlist"; then
   echo "eqcheck: the stages come from a synthesis equal to $flow_netlist"
@@ -98,6 +100,12 @@ while read -r key value; do
     echo "eqcheck: the hints add $key: $value"
   fi
 done < <(sed -n 's/^# the job needs //p' "$inputs/stages/hints.lec" | tr ',' '\n')
+
+# EQUIV_HINTS=0 leaves the hints out
+if [ "${EQUIV_HINTS:-1}" = 0 ]; then
+  sed -i '/^hints:/d' "$work/job.yaml"
+  echo "eqcheck: no hints from the stages"
+fi
 
 status=0
 (cd "$work" && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$?
