@@ -43,16 +43,17 @@ $(ECO_BUILD)/base.v: $(BUILD)/final.def eco/write_netlist.tcl
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py
 	python3 eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
-	  --positions $(BUILD)/final.def --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
+	  --positions $(BUILD)/final.def --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
+	  --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	grep -E "^(new|changed|base|cells)" $(ECO_BUILD)/patch.rpt
 
 # the patch placed and routed on the base's final database, then the stock final report and GDS as a flow variant
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/edits.tcl eco/eco_layout.tcl $(BUILD)/final.def flow/lde_flow.sdc flow/layers.tcl \
-  flow/global_route.tcl
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/edits.tcl eco/eco_layout.tcl eco/readback.tcl $(BUILD)/final.def flow/lde_flow.sdc \
+  flow/layers.tcl flow/global_route.tcl
 	mkdir -p $(ECO_RESULTS)
 	BASE_ODB=$(BUILD)/final.odb EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$@ ECO_BUILD=$(ECO_BUILD) \
-	  FLOW_SDC=$(FLOW_SDC) PROJECT_FLOW=$(abspath flow) $(PNR_RUN) eco/eco_layout.tcl > $(ECO_BUILD)/layout.log 2>&1 \
+	  FLOW_SDC=$(FLOW_SDC) PROJECT_FLOW=$(abspath flow) PROJECT_ECO=$(abspath eco) $(PNR_RUN) eco/eco_layout.tcl > $(ECO_BUILD)/layout.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
 	grep -E "^(ECO cells|nets rerouted)|violations\.$$" $(ECO_BUILD)/layout.log | tail -4
 
@@ -127,4 +128,5 @@ eco-scan-shift eco-four-state eco-power: $(ECO_BUILD)/final.def
 
 eco-equivalence: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory equivalence GATES_DESIGN=$(ECO_BUILD)/final.def EQUIV_DESIGN_JSON=$(ECO_SRC)/design.json \
-	  EQUIV_SYNTH=$(ECO_BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/eqcheck
+	  EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/eqcheck \
+	  EQUIV_STAGES_JSON=design.json

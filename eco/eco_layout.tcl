@@ -28,6 +28,7 @@ global_route -start_incremental
 
 # the netlist patch, which also names the nets whose pins it changes (eco_nets)
 source $::env(EDITS)
+source $::env(PROJECT_ECO)/readback.tcl
 
 # new cells start at the mean place of the cells that they connect to
 set new_cells {}
@@ -127,7 +128,13 @@ check_placement
 # wires of every net whose pins changed
 foreach name $eco_nets {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

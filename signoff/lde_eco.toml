@@ -17,7 +17,10 @@ extra_rules = false
 [frozen]
 start = "build/lde/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-reason = "the fast-attack ECO adds logic on the signed-off base layout"
+# the 37 registers that the ECO adds join existing clock leaves, so each is a new sink of the tree
+except = ["u_regfile.fast_threshold*", "u_shadow.cfg[790]*", "u_shadow.cfg[791]*", "u_shadow.cfg[792]*", "u_shadow.cfg[793]*", "u_shadow.cfg[794]*", "u_shadow.cfg[795]*", "u_shadow.cfg[796]*", "u_shadow.cfg[797]*", "u_shadow.cfg[798]*", "u_shadow.cfg[799]*", "u_shadow.cfg[800]*", "u_shadow.cfg[801]*",
+  "u_map.pass_fast_threshold*", "u_map.u_filter.f9_fast*"]
+reason = "the fast-attack ECO adds a threshold register, its shadow, its pass copy and the filter's flag, each on an existing clock leaf of its domain"
 
 # cells added or moved by the ECO; removed and resized cells are recorded beside them
 [[goal]]
