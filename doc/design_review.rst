@@ -207,7 +207,7 @@ writer could take two ways.
      - The final database is full of fillers, so new cells placed beside fixed ones find
        no site.
      - medium
-     - Fillers within 20 um of each new cell are removed, the new cells are legalized with
+     - Fillers in a 50 um square around each new cell are removed, the new cells are legalized with
        every base cell locked, and the gaps are filled again. Sign-off's frozen check
        counts the result.
      - ``lde-eco`` frozen and goals

@@ -37,27 +37,44 @@ No clock gate, port or memory is added.
 Netlist patch
 -------------
 
-No tool computes a functional patch, so the ECO stage derives it from the ECO RTL:
+No tool computes a functional patch, so the ECO stage derives it from the ECO RTL
+(``eco/netlist_patch.py``):
 
 1. The ECO RTL is synthesized with the base's synthesis script.
-2. Both netlists are simulated with the same random words on every register output and
-   input port. A net of the ECO netlist whose word equals a net of the base database is
-   taken as that net.
-3. For each register whose next state differs from the base's, and each new register,
-   the fan-in cone is copied from the ECO netlist into the database, stopping at taken
-   nets, registers and ports.
-4. Gates of the base that no longer drive anything are removed.
+2. Both netlists are simulated with ``scan_en`` at 0 and the same 2,048 random patterns on
+   every register output and input port. The ring node's access address holds 0x0025 in
+   a third of the patterns and 0x0026 in another third, since random addresses almost
+   never decode the new register.
+3. A register changes when its next state differs, or when a new register reaches its
+   input, since a net that a new register reaches has no equal in the base however alike
+   its patterns look. A net of the ECO netlist is taken from the base when its patterns
+   equal those of a base net, or their complement through an inverter, unless a new
+   register reaches it or it holds fewer than 64 ones or zeros.
+4. For each changed register, a small ECO cone whose patterns equal a base net when the
+   new registers are held at 0 or 1 takes that net's place. Otherwise the register's
+   whole fan-in cone is copied, stopping at taken nets, registers and ports. New
+   registers get their cones copied the same way.
+5. Gates of the base that no longer drive anything are removed.
 
-The equivalence checker then proves the patched netlist equal to the ECO RTL, so a wrong
-match in step 2 cannot pass unseen.
+Synthesis rebuilds the whole register-file read multiplexer around the two new
+addresses, and copying its cone would take about 200 cells. The base reads 0 at those
+addresses, so ``eco/readback.tcl`` instead ORs the threshold's bits into the ring node's
+data register after the multiplexer, with 33 cells written by hand, and the patch leaves
+that register alone.
+
+The equivalence checker then proves the patched netlist equal to the ECO RTL, so neither
+a wrong match nor a wrong hand-written gate can pass unseen.
 
 Layout
 ------
 
-A new flip-flop joins an existing clock leaf net of its domain and gate, next to a
-flip-flop of that net, and is stitched into the same scan chain right after it. New
-cells are placed with every base cell fixed, and only nets whose pins changed are
-rerouted. The clock tree, the SRAMs, the pins and the outline are not touched. The
+A new flip-flop joins the clock leaf net of the base register that it resembles most
+(``cut_threshold`` for ``fast_threshold``, ``pass_threshold`` for ``pass_fast_threshold``),
+starts at that register's place, and is stitched into the same scan chain right after
+it. Other new cells start at the mean place of the cells that they connect to. Fillers
+in a 50 um square around each new cell are removed, the new cells are legalized with every base
+cell locked, the gaps are filled again, and only nets whose pins changed lose their wires
+before incremental global routing and detailed routing. The clock tree, the SRAMs, the pins and the outline are not touched. The
 specification limits the disturbance to 300 cells added or moved.
 
 The ECO stage writes its own database, DEF and GDS under its own build folder, and has

@@ -82,9 +82,45 @@ ring. Software should write the tables and settings, write ``UPDATE`` and wait f
 read 0 before starting video. Writes made while an update is pending are rejected and
 reported in ``STATUS``.
 
+Revisions
+---------
+
+The block ships in two revisions with the same outline, pins, SRAM places and clock tree.
+The base revision is the signed-off layout. The fast-attack revision is the base layout
+with the ECO of the ECO document applied, and it awaits the back panel's flicker approval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base
+     - Fast attack
+   * - Ports
+     - as listed in the interface document
+     - the same
+   * - 0x0025, 0x0026
+     - reserved, reads 0, writes ignored
+     - ``FAST_THRESHOLD``, reset 4095
+   * - Temporal filter
+     - the table of the specification
+     - fast attack ahead of the table's rows
+   * - Behaviour at reset
+     - 
+     - the same front and back pixels as the base while the threshold stays 4095
+   * - Build
+     - ``make gds``, views by ``make views``
+     - ``make eco-gds``, views by ``make eco-views``
+
+Software that never writes ``FAST_THRESHOLD`` sees no difference between the revisions
+except the readback of 0x0025 and 0x0026. Power figures of both revisions are in the
+README, each with the run that gave it.
+
 Views
 -----
 
-``make gds`` builds the GDS, and the flow leaves the final netlist, SPEF and SDC in
-``build/lde/``. Figures that rest on the SRAMs' behavioral models, such as their share of
+``make views`` writes the base revision's GDS, netlist, SPEF, SDC, abstract LEF and
+Liberty for the slow, typical and fast corners to ``build/lde/views/``, and ``make
+eco-views`` writes the same set for the fast-attack revision to ``build/eco/views/``. Each
+Liberty view is written in a session with only its corner loaded. Figures that rest on the SRAMs' behavioral models, such as their share of
 power, are estimates.
