@@ -12,3 +12,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 011,0603c17,route,-0.038,-0.038,0.010,7,0,3818754,,straps between rails; first routed GDS; sign-off slack and clocks only; 9 scan inputs without a port buffer
 012,7b64e1d,route,0.110,0.000,0.050,20,0,3818754,116014,first whole sign-off: FAIL on mutants (bench on the RTL as Yosys reads it) and port buffers of rx_frame_start and 4 scan outputs; DRC and LVS pass; insertion 1.698 ns
 013,7a04097,route,0.095,0.000,0.070,9,0,3819511,116222,whole sign-off PASS (extra DRC rules and density not run); every switching port buffered; insertion 1.780 ns
+014,9911172,signoff,0.095,0.000,0.070,9,0,3819511,116222,first make signoff from a clean checkout; the same final DEF as run 013; FAIL on one exception without its reason (mended in f074dab)
+015,7a04097,drc,,,,,,,,the kit's extra DRC rules on the base GDS: deck LU.a 0 markers; the other five decks stopped unfinished
+016,0d7610a,eco,,,,,0,,,ECO patch tries a to d: 193 / 475 / 403 / 236 cells added; equivalence of d under investigation
+017,645042a,signoff,0.095,0.000,0.070,9,0,3819511,116222,make signoff-base from a clean checkout with --release: SIGNOFF PASS; every own check passes
