@@ -13,3 +13,11 @@ four-state:
 
 power:
 	python3 tests/check_power.py $(GATES_DESIGN)
+
+# worst slack of each interface, in each mode and corner, from the layout's own parasitics
+.PHONY: port-budgets
+port-budgets:
+	for corner in slow fast; do for mode in func shift; do \
+	  DEF=$(GATES_DESIGN) SPEF=$(GATES_DESIGN:.def=.spef) CORNER=$$corner MODE=$$mode SDC=constraints/lde_$$mode.sdc \
+	    $(PNR_RUN) -no_init tests/port_budgets.tcl | grep -E "^(func|shift) " || exit 1; \
+	done; done
