@@ -105,16 +105,37 @@ with the ECO of the ECO document applied, and it awaits the back panel's flicker
    * - Temporal filter
      - the table of the specification
      - fast attack ahead of the table's rows
-   * - Behaviour at reset
-     - 
-     - the same front and back pixels as the base while the threshold stays 4095
+   * - Threshold at its reset value
+     - no threshold
+     - 4095, which gives the base's front and back pixels
    * - Build
      - ``make gds``, views by ``make views``
      - ``make eco-gds``, views by ``make eco-views``
 
 Software that never writes ``FAST_THRESHOLD`` sees no difference between the revisions
-except the readback of 0x0025 and 0x0026. Power figures of both revisions are in the
-README, each with the run that gave it.
+except the readback of 0x0025 and 0x0026.
+
+.. list-table:: Standard-cell power at the typical corner, 128 MHz
+   :header-rows: 1
+
+   * - Revision
+     - Full load
+     - No input
+     - Display off
+     - Run
+   * - Base
+     - 104.9 mW
+     - 1.44%
+     - 1.68%
+     - 017
+   * - Fast attack
+     - 104.9 mW
+     - 1.45%
+     - 1.69%
+     - 018
+
+The SRAMs' share of these figures rests on their Liberty tables and behavioral models
+and is an estimate.
 
 Views
 -----
