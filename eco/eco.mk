@@ -72,7 +72,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
 
 # hand-off views of the ECO layout, made as the base's are
 ECO_VIEWS := $(ECO_BUILD)/views
-eco-views: $(ECO_VIEWS)/lde.gds $(ECO_VIEWS)/lde.v $(ECO_VIEWS)/lde.spef $(ECO_VIEWS)/lde.sdc $(ECO_VIEWS)/lde.lef \
+eco-views: $(ECO_VIEWS)/lde.gds $(ECO_VIEWS)/lde.v $(ECO_VIEWS)/lde.spef $(ECO_VIEWS)/lde.sdc $(ECO_VIEWS)/lde_shift.sdc $(ECO_VIEWS)/lde.lef \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/lde_$(corner).lib)
 
 $(ECO_VIEWS)/lde.gds: $(ECO_BUILD)/final.gds
@@ -88,6 +88,10 @@ $(ECO_VIEWS)/lde.spef: $(ECO_BUILD)/final.def
 	cp $(ECO_BUILD)/final.spef $@
 
 $(ECO_VIEWS)/lde.sdc: $(FUNC_SDC)
+	mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/lde_shift.sdc: $(SHIFT_SDC)
 	mkdir -p $(ECO_VIEWS)
 	cp $< $@
 

@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
 .PHONY: views
-views: $(VIEWS)/lde.gds $(VIEWS)/lde.v $(VIEWS)/lde.spef $(VIEWS)/lde.sdc $(VIEWS)/lde.lef \
+views: $(VIEWS)/lde.gds $(VIEWS)/lde.v $(VIEWS)/lde.spef $(VIEWS)/lde.sdc $(VIEWS)/lde_shift.sdc $(VIEWS)/lde.lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lde_$(corner).lib)
 
 $(VIEWS)/lde.gds: $(BUILD)/final.gds
@@ -24,6 +24,10 @@ $(VIEWS)/lde.sdc: $(FUNC_SDC)
 	cp $< $@
 
 # the views are timed without the input driver, which the top level gives itself
+$(VIEWS)/lde_shift.sdc: $(SHIFT_SDC)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
 $(VIEWS)/views.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
