@@ -55,6 +55,9 @@ No tool computes a functional patch, so the ECO stage derives it from the ECO RT
    whole fan-in cone is copied, stopping at taken nets, registers and ports. New
    registers get their cones copied the same way.
 5. Gates of the base that no longer drive anything are removed.
+6. Loads are counted against Liberty's fanout limit of 8: a new register joins a clock
+   leaf with room, a taken base net is chosen among equal ones with room, and a new net
+   over the limit drives its loads through buffers. Clock leaves are never buffered.
 
 Synthesis rebuilds the whole register-file read multiplexer around the two new
 addresses, and copying its cone would take about 200 cells. The base reads 0 at those

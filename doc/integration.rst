@@ -129,10 +129,10 @@ except the readback of 0x0025 and 0x0026.
      - 1.68%
      - 017
    * - Fast attack
-     - 104.9 mW
-     - 1.45%
-     - 1.69%
-     - 018
+     - 105.9 mW
+     - 1.44%
+     - 1.68%
+     - 019
 
 The SRAMs' share of these figures rests on their Liberty tables and behavioral models
 and is an estimate.

@@ -4,61 +4,123 @@
 splits each 3840x2160 input frame into a color image for the front panel and a 1920x1080
 monochrome image for the back panel, whose level is a blurred, temporally filtered map of
 the local peaks of the previous frame. It is one flat block in IHP SG13G2 at 128 MHz,
-with four pixel lanes, about 116,000 placed standard cells and 15 single-port SRAMs.
+with four pixel lanes, about 116,000 placed standard cells and 15 single-port SRAMs. It
+ships in two revisions: the base revision, and the fast-attack revision, which adds fast
+attack to the temporal filter as a functional ECO on the base's routed database.
 
 ![Routed layout](doc/layout_routed.png)
 
 ## Status
 
-The base revision is signed off: the whole sign-off run on the layout of commit `7a04097`
-(RTL of commit `eff6a97`) ended with `SIGNOFF PASS lde` (run 013, `runs/013-signoff-pass.rst`).
-The RTL is frozen at commit `eff6a97`. A later RTL change needs a reason from a report, a
-review or a failing test. The fast-attack ECO revision is not started.
+The base revision is signed off with the release bars. `make signoff-base` from a clean
+checkout of commit `645042a`, with `build/` empty, rebuilt every stage to GDS and ran
+`signoff run signoff/lde.toml --release` (run 017), and every own check passed on that
+layout. The layout equals that of run 013 exactly (the same final DEF), and the sign-off
+figures equal the record of run 013. The RTL is frozen at commit `eff6a97`.
+
+The fast-attack revision is not signed off. `make signoff-eco` builds it from the base's
+final database. Its first whole sign-off (run 018, clean checkout of commit `fa1966f`, a
+patch of 236 cells) failed the fanout limit at 36 pins, because new registers joined
+full clock leaves and new loads joined full nets. The patch now counts loads (commit `fa0bc18`, 279 cells): on that layout the frozen
+check and every own check pass, and 17 pins remain one load over the limit (run 019). A whole sign-off of that layout and the
+release run have not been made. The project's own equivalence check of the ECO layout
+does not conclude (see Open items).
+
+## Base revision
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.095 ns (func), hold +0.070 ns (worst, shift at the fast corner) | 013 |
-| Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow and fast corners | 013 |
-| Latency, pixel in to front and back out | fixed, at most 20 clocks | 20 clocks, front and back equal | 013 |
-| Front pixels per 1,000 valid input clocks | at least 4,000 | 4,000 | 013 |
-| Clock insertion delay | at most 3.0 ns, slow corner | 1.780 ns worst of 14,862 clock pins (own check) | 013 |
-| Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (104.9 mW full load, typical corner) | 013 |
-| Static IR drop | at most 3% per rail | 0.11% | 013 |
-| Outline | 3:2, at most 7 mm2 | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 | 013 |
-| Starting utilization | 62% | 62.4% (67.1% after placement, repair and the tree) | 007, 013 |
-| Standard cells | about 110,000 | 101,213 synthesized, 116,222 placed | 013 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | 013 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (the kit's extra and density rules not run) | 013 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 013 |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.095 ns (func), hold +0.070 ns (worst, shift at the fast corner) | 017 |
+| Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow and fast corners | 017 |
+| Port budgets | input and output delays of the specification, from the mean clock arrival | every interface met in both modes at both corners; port register skew 0.106 ns | 017 |
+| Latency, pixel in to front and back out | fixed, at most 20 clocks | 20 clocks, front and back equal | 017 |
+| Front pixels per 1,000 valid input clocks | at least 4,000 | 4,000 | 017 |
+| Clock insertion delay | at most 3.0 ns, slow corner | 1.780 ns worst of 14,862 clock pins (own check) | 017 |
+| Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (104.9 mW full load, typical corner) | 017 |
+| Static IR drop | at most 3% per rail | 0.11% | 017 |
+| Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 | 017 |
+| Starting utilization | 62% | 61.9% (67.1% after placement, repair and the tree) | 017 |
+| Standard cells | about 110,000 | 101,213 synthesized, 116,222 placed | 017 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | 017 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck; extra rules: LU.a only, run 015) | 017, 015 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 017 |
+| Equivalence with the RTL | proved | EQUIVALENT (own check) | 017 |
 
-Full-load power at sign-off is 117.2 mW on the sign-off workload. The SRAMs' share of power
-rests on their behavioral models and Liberty tables and is an estimate.
+Full-load power at sign-off is 117.2 mW on the sign-off workload (run 017). The SRAMs'
+share of power rests on their behavioral models and Liberty tables and is an estimate.
+
+## Fast-attack revision
+
+The fast-attack revision keeps every figure of the base that the ECO does not touch:
+outline, pins, SRAM places and orientations, and the clock tree (frozen check, runs 018
+and 019). Its own figures, for the layout of commit `fa0bc18` (run 019) unless a row names
+run 018 (the layout of commit `fa1966f`):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Cell disturbance | at most 300 cells added or moved | 279 added, 0 moved (52 removed, 0 resized) | 019 |
+| Clock tree, SRAMs, pins, outline | unchanged | frozen check passes; the 37 new registers are the only new sinks | 019 |
+| New registers on existing clock leaves and scan chains | all | 37 of 37; scan shift through 17 chains, 29,738 flop values | 019 |
+| Fanout, slew and capacitance | Liberty's limits | fanout: 17 pins one load over the limit of 8 (36 in run 018); slew and capacitance within | 019 |
+| Core and ring clocks, every mode and corner | met | setup and hold met (slack check passes) | 018 |
+| Clock insertion delay | at most 3.0 ns, slow corner | 1.993 ns worst of 14,899 clock pins (own check) | 019 |
+| Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (105.9 mW full load, typical corner) | 019 |
+| Floorplan and scan targets | SRAM places and orientations as in the base | 0 failed | 019 |
+| Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes | 018 |
+| Equivalence with the ECO RTL | proved | own check INCONCLUSIVE; sign-off's equiv and rtl: @ECO_EQUIV@ | 018 |
+
+## Release
+
+Release 1.0 is both revisions signed off with the release bars from one clean `make
+signoff`. It is not made yet: the base revision meets the release bars (run 017, commit
+`645042a`), and the fast-attack revision still needs its fanout fixed, a whole sign-off,
+its release run and a concluding equivalence proof. Until then the hand-off views of both revisions (`make views`, `make
+eco-views`) are built from the layouts of runs 017 and 018 (the views of run 018 were made in its clean
+checkout) for integration trials only.
 
 ## Open items
 
-- The kit's extra DRC rules were not run (`[decks] extra_rules = false`, as a release of over
-  10,000 cells does), nor its density rules, and no metal fill is drawn.
-- `make signoff` has not been run as one command from a clean checkout. Its parts were run one
-  by one on the layout of run 013.
+`signoff/pending` lists what fails now, each with its figure.
+
+- The fast-attack revision is not signed off. Its layout of commit `fa0bc18` has 17 pins
+  one load over the fanout limit (run 019), and neither a whole sign-off of that layout nor
+  the release run has been made. `signoff run --release` refuses to write the record, so a
+  revision's first whole run records its figures and a release run follows it.
+- The project's own equivalence check of the ECO layout against the ECO RTL does not
+  conclude: it ends INCONCLUSIVE ("no relation between the registers was found; name the
+  reset"), and in earlier tries it reported a difference at `ring_out_data` whose trace
+  starts from ring-domain registers that power up apart in the two designs (run 018). The
+  comparison of both netlists' next-state functions on 2,048 patterns, with the access
+  address biased to the new register, shows no register differing, and the ECO bench
+  passes on the RTL. The sign-off command's own `equiv` and `rtl` checks of the ECO layout
+  are in run 018.
+- The kit's extra DRC rules have run only in part on the base layout: LU.a is clean, and
+  the other five decks did not finish (run 015). They take about three hours on five
+  otherwise idle cores at this size. Density rules were not run and no metal fill is
+  drawn.
+- Release 1.0 waits on the items above.
 - Mutants that survive: a bit of the vertical interpolator's slope product that cannot reach
   an output, three lost resets of registers written before use, and a pass setting latched at
   the end of pooling that differs only if the height is loaded at an overrun frame, which the
-  reference model does not model.
-- The fast-attack ECO revision, its hand-off views and its power figures are not started.
+  reference model does not model. The ECO bench leaves the same five, and no drawn mutant
+  falls in the ECO logic; the ECO's copy of the threshold in the filter pass is not
+  tested apart from its shadow, for the same reason as the pass height.
+- No run writes `STATUS` or 0x0025 during a hold (design review row A1).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification, interface, floorplan, integration notes, design review |
-| `rtl/` | SystemVerilog, one module a file |
+| `doc/` | Specification, interface, floorplan, ECO plan, integration notes, design review |
+| `rtl/` | SystemVerilog of the base revision, one module a file, frozen |
 | `model/` | Bit-exact reference model, test-case generator and table checks |
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Generated test cases, project tests and CI scripts |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and views |
+| `eco/` | The fast-attack revision: RTL, model and bench patches, netlist patch and ECO layout stage |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configurations of both revisions and the locked limits |
 | `runs/` | Run table, run records and the recorded sign-off figures |
 
 ## Building
@@ -71,13 +133,17 @@ link to a scratch folder.
 
 | Command | Result |
 |---|---|
-| `make synth floorplan place cts route final gds` | Each stage's database and DEF in `build/lde/` |
-| `make views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty views in `build/lde/views/` |
+| `make synth floorplan place cts route final gds` | Each stage's database and DEF of the base revision in `build/lde/` |
+| `make eco-source eco-gds` | The ECO sources in `build/eco/src/`, and the ECO layout from the base's final database in `build/eco/` |
+| `make views`, `make eco-views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner of each revision |
 | `make picture` | `doc/layout_placed.png` and `doc/layout_routed.png` |
 | `make model-check` | Reference tables against gamma 2.2 and the front and back product |
-| `make bench` | Lock, design and bench checks of the sign-off command |
-| `make scan-shift four-state power equivalence` | Netlist checks: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
-| `make signoff` | Every stage to GDS, the whole sign-off run and the project's own checks |
+| `make bench`, `make eco-bench` | Lock, design and bench checks of the sign-off command, for each revision |
+| `make scan-shift four-state power equivalence` | Netlist checks of the base: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
+| `make eco-checks` | The same checks, insertion delay and the floorplan check on the ECO layout |
+| `make signoff` | Both revisions from the checkout to GDS, the sign-off command with the release bars on each, and every own check (`make signoff-base`, `make signoff-eco` for one) |
 | `make ci` | The test command: everything CI runs |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. The kit's extra DRC
+rules run on their own with `signoff run signoff/lde_extra_rules.toml --only drc`, outside
+CI and `make signoff`.
