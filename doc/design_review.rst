@@ -194,8 +194,10 @@ writer could take two ways.
      - high
      - A net that a new register reaches is never matched, nor is one whose words hold
        fewer than 64 ones or zeros in 2,048 patterns. The access address is biased to
-       0x0025 and 0x0026 in two thirds of the patterns. Every patch is proved.
-     - ``make eco-equivalence``
+       0x0025 and 0x0026 in two thirds of the patterns. The patch must then pass the
+       sign-off's equivalence proof, which still finds the write enable of the new register
+       bits wrong in a sparse state that dense random patterns miss (open).
+     - sign-off ``equiv`` of ``lde-eco``
    * - E2
      - With ``scan_en`` random, every stitched flop's next state differs from the ECO
        netlist's, and every cone is copied.

@@ -65,8 +65,10 @@ addresses, so ``eco/readback.tcl`` instead ORs the threshold's bits into the rin
 data register after the multiplexer, with 33 cells written by hand, and the patch leaves
 that register alone.
 
-The equivalence checker then proves the patched netlist equal to the ECO RTL, so neither
-a wrong match nor a wrong hand-written gate can pass unseen.
+The patched netlist must then be proved equal to the ECO RTL, so that neither a wrong
+match nor a wrong hand-written gate can pass unseen. The patterns are dense (every source
+is 1 in about half of them), and the proof has shown a match that holds on them and fails
+in a sparse state, so sparse patterns belong in step 2.
 
 Layout
 ------

@@ -34,7 +34,26 @@ Sign-off:
 
 ::
 
-@SIGNOFF_LINES@
+  PASS  frozen       5 of 5 items passed, 1411 s
+          note: clock_tree: frozen.except allows 37 changes
+  FAIL  electrical   13 of 19 items passed, 1860 s
+          fail fanout/func/slow_1p08V_125C: 36 pins over; worst load_slew16010/X 14 (at most 8),
+          clkbuf_leaf_39_ring_clk/Y 13 (at most 8)
+  PASS  slack        36 of 36 items passed, 1902 s
+  PASS  clocks       16 of 16 items passed, 3082 s
+  PASS  power        4 of 4 items passed, 3646 s
+  PASS  lvs          12 of 12 items passed, 4549 s
+  PASS  routing      6 of 6 items passed, 4673 s
+  PASS  ir           2 of 2 items passed, 4868 s
+  PASS  macros       15 of 15 items passed, 5006 s
+  FAIL  equiv        5 of 6 items passed, 5076 s
+          fail registers: 12 of 14870 registers' next states differ from the synthesised netlist:
+          u_regfile.fast_threshold[0], u_regfile.fast_threshold[10], ... and 7 more
+
+Lock, design, size, structure, bench, crossings, placement, coverage, antenna, grid,
+parasitics, corners, exceptions, sdc and constrained passed as well. The run was still in
+drc, gatesim, mutants and rtl when this record was written, and their results are not
+known here.
 
 The electrical check found 36 pins over Liberty's fanout limit of 8. Twelve new register
 file flops had joined the clock leaves of ``cut_threshold``, whose buffers already drove
@@ -43,6 +62,15 @@ that were full (``load_slew16010`` 14). The patch now counts loads: a new regist
 a leaf with room, taken base nets are chosen among equal ones with room, and a new net
 over the limit gets buffers, never on a clock pin (commit a539929 and its successor).
 Run 019 checks that layout.
+
+The sign-off's equivalence proof settles what the project's own checker left open: the
+write logic that the patch gave the twelve ``fast_threshold`` registers is wrong. ABC's
+counterexample (``equiv/abc.cases``) sets one input bit from an all-zero state, a state
+that the patch's 2,048 random patterns, in which every register is 1 in about half of
+them, never come near. A cut point of the write enable was taken from a base net that
+agrees with the ECO net everywhere but in such sparse states. The next patch must add
+sparse patterns (most sources 0, a few 1) to the words, so that such nets part, and be
+proved by ``equiv`` before its layout is signed off.
 
 Before this run, the equivalence checker was tried on the ECO layout in four ways. With
 the ECO synthesis's hints it reported a difference at ``ring_out_data``; its trace starts

@@ -18,7 +18,9 @@ checkout of commit `645042a`, with `build/` empty, rebuilt every stage to GDS an
 layout. The layout equals that of run 013 exactly (the same final DEF), and the sign-off
 figures equal the record of run 013. The RTL is frozen at commit `eff6a97`.
 
-The fast-attack revision is not signed off. `make signoff-eco` builds it from the base's
+The fast-attack revision is not signed off, and its patch is not yet correct: sign-off's
+equivalence proof finds the write logic of the 12 new threshold register bits wrong in
+one state (run 018). `make signoff-eco` builds it from the base's
 final database. Its first whole sign-off (run 018, clean checkout of commit `fa1966f`, a
 patch of 236 cells) failed the fanout limit at 36 pins, because new registers joined
 full clock leaves and new loads joined full nets. The patch now counts loads (commit `fa0bc18`, 279 cells): on that layout the frozen
@@ -67,14 +69,14 @@ run 018 (the layout of commit `fa1966f`):
 | Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (105.9 mW full load, typical corner) | 019 |
 | Floorplan and scan targets | SRAM places and orientations as in the base | 0 failed | 019 |
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes | 018 |
-| Equivalence with the ECO RTL | proved | own check INCONCLUSIVE; sign-off's equiv and rtl: @ECO_EQUIV@ | 018 |
+| Equivalence with the ECO RTL | proved | not proved: sign-off's equiv finds the 12 `fast_threshold` registers' write logic wrong in a sparse state; own check INCONCLUSIVE | 018 |
 
 ## Release
 
 Release 1.0 is both revisions signed off with the release bars from one clean `make
 signoff`. It is not made yet: the base revision meets the release bars (run 017, commit
 `645042a`), and the fast-attack revision still needs its fanout fixed, a whole sign-off,
-its release run and a concluding equivalence proof. Until then the hand-off views of both revisions (`make views`, `make
+its release run and a correct, proved patch. Until then the hand-off views of both revisions (`make views`, `make
 eco-views`) are built from the layouts of runs 017 and 018 (the views of run 018 were made in its clean
 checkout) for integration trials only.
 
@@ -82,18 +84,19 @@ checkout) for integration trials only.
 
 `signoff/pending` lists what fails now, each with its figure.
 
+- The ECO patch gives the 12 `fast_threshold` register bits a write enable that differs
+  from the ECO RTL's in a sparse state (sign-off's `equiv`, run 018): the random patterns
+  that choose cut points are dense, and a base net that agrees with the ECO net on them
+  was taken. The fix is to add sparse patterns and to prove each patch with `equiv`
+  before its layout is signed off.
 - The fast-attack revision is not signed off. Its layout of commit `fa0bc18` has 17 pins
   one load over the fanout limit (run 019), and neither a whole sign-off of that layout nor
   the release run has been made. `signoff run --release` refuses to write the record, so a
   revision's first whole run records its figures and a release run follows it.
 - The project's own equivalence check of the ECO layout against the ECO RTL does not
   conclude: it ends INCONCLUSIVE ("no relation between the registers was found; name the
-  reset"), and in earlier tries it reported a difference at `ring_out_data` whose trace
-  starts from ring-domain registers that power up apart in the two designs (run 018). The
-  comparison of both netlists' next-state functions on 2,048 patterns, with the access
-  address biased to the new register, shows no register differing, and the ECO bench
-  passes on the RTL. The sign-off command's own `equiv` and `rtl` checks of the ECO layout
-  are in run 018.
+  reset"), and in earlier tries it reported a difference at `ring_out_data` that the
+  sign-off's proof has since explained (the first item).
 - The kit's extra DRC rules have run only in part on the base layout: LU.a is clean, and
   the other five decks did not finish (run 015). They take about three hours on five
   otherwise idle cores at this size. Density rules were not run and no metal fill is
