@@ -132,5 +132,5 @@ eco-scan-shift eco-four-state eco-power: $(ECO_BUILD)/final.def
 
 eco-equivalence: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory equivalence GATES_DESIGN=$(ECO_BUILD)/final.def EQUIV_DESIGN_JSON=$(ECO_SRC)/design.json \
-	  EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/eqcheck \
+	  EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/equivalence \
 	  EQUIV_STAGES_JSON=design.json
