@@ -12,29 +12,38 @@ attack to the temporal filter as a functional ECO on the base's routed database.
 
 ## Status
 
-The base revision is signed off with the release bars. `make signoff-base` from a clean
-checkout of commit `645042a`, with `build/` empty, rebuilt every stage to GDS and ran
-`signoff run signoff/lde.toml --release` (run 017), and every own check passed on that
-layout. The layout equals that of run 013 exactly (the same final DEF), and the sign-off
-figures equal the record of run 013. The RTL is frozen at commit `eff6a97`.
+Closed: the base revision is signed off with the release bars. `make signoff-base` from a
+clean checkout of commit `645042a`, with `build/` empty, rebuilt every stage to GDS, ran
+`signoff run signoff/lde.toml --release` to SIGNOFF PASS, and every own check passed on
+that layout (run 017). Its layout equals run 013's exactly (the same final DEF), and its
+sign-off figures equal run 013's record. The RTL is frozen at commit `eff6a97`.
 
-The fast-attack revision is not signed off, and its patch is not yet correct: sign-off's
-equivalence proof finds the write logic of the 12 new threshold register bits wrong in
-one state (run 018). `make signoff-eco` builds it from the base's
-final database. Its first whole sign-off (run 018, clean checkout of commit `fa1966f`, a
-patch of 236 cells) failed the fanout limit at 36 pins, because new registers joined
-full clock leaves and new loads joined full nets. The patch now counts loads (commit `fa0bc18`, 279 cells): on that layout the frozen
-check and every own check pass, and 17 pins remain one load over the limit (run 019). A whole sign-off of that layout and the
-release run have not been made. The project's own equivalence check of the ECO layout
-does not conclude (see Open items).
+Open: the fast-attack revision is not signed off, and its patch is not yet correct.
+
+- Run 018, a clean checkout of commit `fa1966f` (patch of 236 cells): the whole sign-off
+  failed `equiv`, because the write logic of the 12 new threshold register bits differs
+  from the ECO RTL's in one sparse state, and `electrical`, with 36 pins over the fanout
+  limit. Frozen, slack, clocks, LVS, routing, power and IR drop passed. DRC, gate
+  simulation, mutants and the RTL check had not finished when this README was written.
+- Run 019, commit `fa0bc18` (patch of 279 cells, counting loads): the frozen check, scan
+  shift, insertion delay, floorplan, four-state and power checks pass, and 17 pins remain
+  one load over the fanout limit. Its threshold register's write logic comes from the
+  same patch method as run 018's. Neither an equivalence check nor a whole sign-off of
+  this layout was run.
+- The release run of the ECO, the kit's extra DRC rules and release 1.0 are open too (Open
+  items). `signoff/pending` lists what fails.
 
 ## Base revision
+
+Every figure comes from run 017, the clean checkout of commit `645042a`, unless its row
+names another run. Run 015 ran on the GDS of run 013 (layout commit `7a04097`), whose
+layout equals run 017's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.095 ns (func), hold +0.070 ns (worst, shift at the fast corner) | 017 |
 | Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow and fast corners | 017 |
-| Port budgets | input and output delays of the specification, from the mean clock arrival | every interface met in both modes at both corners; port register skew 0.106 ns | 017 |
+| Port budgets | input and output delays of the specification, from the mean clock arrival | every interface met in both modes at both corners; worst setup 0.644 ns (`rx_*`, func, slow), worst hold 0.094 ns (`front_*`, func, fast), per interface in the run record; port register skew 0.106 ns | 017 |
 | Latency, pixel in to front and back out | fixed, at most 20 clocks | 20 clocks, front and back equal | 017 |
 | Front pixels per 1,000 valid input clocks | at least 4,000 | 4,000 | 017 |
 | Clock insertion delay | at most 3.0 ns, slow corner | 1.780 ns worst of 14,862 clock pins (own check) | 017 |
@@ -46,7 +55,7 @@ does not conclude (see Open items).
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | 017 |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck; extra rules: LU.a only, run 015) | 017, 015 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 017 |
-| Equivalence with the RTL | proved | EQUIVALENT (own check) | 017 |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT | 017 |
 
 Full-load power at sign-off is 117.2 mW on the sign-off workload (run 017). The SRAMs'
 share of power rests on their behavioral models and Liberty tables and is an estimate.
@@ -74,11 +83,11 @@ run 018 (the layout of commit `fa1966f`):
 ## Release
 
 Release 1.0 is both revisions signed off with the release bars from one clean `make
-signoff`. It is not made yet: the base revision meets the release bars (run 017, commit
-`645042a`), and the fast-attack revision still needs its fanout fixed, a whole sign-off,
-its release run and a correct, proved patch. Until then the hand-off views of both revisions (`make views`, `make
-eco-views`) are built from the layouts of runs 017 and 018 (the views of run 018 were made in its clean
-checkout) for integration trials only.
+signoff`. It is not made: the base revision meets the release bars (run 017, commit
+`645042a`), and the fast-attack revision needs a correct, proved patch, the fanout fixed,
+a whole sign-off and its release run. Until then the hand-off views of both revisions
+(`make views`, `make eco-views`) serve integration trials only; those in hand were built
+in the clean checkout of run 018.
 
 ## Open items
 
