@@ -50,10 +50,17 @@ Sign-off:
           fail registers: 12 of 14870 registers' next states differ from the synthesised netlist:
           u_regfile.fast_threshold[0], u_regfile.fast_threshold[10], ... and 7 more
 
+  FAIL  gatesim      23 of 24 items passed, 5616 s
+          fail final/test=fast_attack: fails from seed1, seed2, seed3, ones: BENCH FAIL
+          406429.284 ns [fast_attack frame 6] writes before frame 6: register 0025 reads 64,
+          expected 2c
+
 Lock, design, size, structure, bench, crossings, placement, coverage, antenna, grid,
-parasitics, corners, exceptions, sdc and constrained passed as well. The run was still in
-drc, gatesim, mutants and rtl when this record was written, and their results are not
-known here.
+parasitics, corners, exceptions, sdc and constrained passed as well. Of the 24 gatesim items
+(12 runs on the synthesized and on the final netlist) only the final netlist's
+``fast_attack`` run fails, at the readback of the threshold that the faulty write logic
+stored. The run was still in drc, mutants and rtl when this
+record was written, and their results are not known here.
 
 The electrical check found 36 pins over Liberty's fanout limit of 8. Twelve new register
 file flops had joined the clock leaves of ``cut_threshold``, whose buffers already drove

@@ -23,8 +23,10 @@ Open: the fast-attack revision is not signed off, and its patch is not yet corre
 - Run 018, a clean checkout of commit `fa1966f` (patch of 236 cells): the whole sign-off
   failed `equiv`, because the write logic of the 12 new threshold register bits differs
   from the ECO RTL's in one sparse state, and `electrical`, with 36 pins over the fanout
-  limit. Frozen, slack, clocks, LVS, routing, power and IR drop passed. DRC, gate
-  simulation, mutants and the RTL check had not finished when this README was written.
+  limit, and `gatesim`, where the bench's `fast_attack` run on the final netlist reads
+  0x64 back from 0x0025 where 0x2c was written, the same fault seen at the ports. Frozen,
+  slack, clocks, LVS, routing, power and IR drop passed. DRC, mutants and the RTL check
+  had not finished when this README was written.
 - Run 019, commit `fa0bc18` (patch of 279 cells, counting loads): the frozen check, scan
   shift, insertion delay, floorplan, four-state and power checks pass, and 17 pins remain
   one load over the fanout limit. Its threshold register's write logic comes from the
@@ -78,7 +80,7 @@ run 018 (the layout of commit `fa1966f`):
 | Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (105.9 mW full load, typical corner) | 019 |
 | Floorplan and scan targets | SRAM places and orientations as in the base | 0 failed | 019 |
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes | 018 |
-| Equivalence with the ECO RTL | proved | not proved: sign-off's equiv finds the 12 `fast_threshold` registers' write logic wrong in a sparse state; own check INCONCLUSIVE | 018 |
+| Equivalence with the ECO RTL | proved | not proved: sign-off's equiv finds the 12 `fast_threshold` registers' write logic wrong in a sparse state, and the bench on the final netlist reads a wrong threshold back; own check INCONCLUSIVE | 018 |
 
 ## Release
 
