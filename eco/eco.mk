@@ -41,10 +41,29 @@ $(ECO_BUILD)/base.v: $(BUILD)/final.def eco/write_netlist.tcl
 	mkdir -p $(ECO_BUILD)
 	ODB=$(BUILD)/final.odb NETLIST=$@ $(PNR_RUN) eco/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py
-	python3 eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
+# the patch's Python, with the SAT solver that proves each net it takes from the base and each end it reaches
+ECO_PYTHON := $(BUILD)/python/bin/python3
+$(ECO_PYTHON):
+	python3 -m venv --system-site-packages $(BUILD)/python
+	$(BUILD)/python/bin/pip install --quiet python-sat==1.8.dev14
+
+# loads that eco/readback.tcl adds to register outputs, which the patch keeps room for under the fanout limit
+ECO_READBACK_LOADS := u_ring_node.access_address[0]=2 u_ring_node.access_address[1]=2 \
+  $(foreach bit,2 3 4 5 6 7 8 9 10 11 12 13 14 15,u_ring_node.access_address[$(bit)]=1) \
+  u_ring_node.in_packet=1 u_ring_node.byte_index[0]=1 u_ring_node.byte_index[1]=1 u_ring_node.write=1 \
+  u_ring_node.serve=1 $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,u_regfile.fast_threshold[$(bit)]=1)
+
+# the prover on small netlists, one of them a decode that random words take for equal
+$(ECO_BUILD)/proof_test.log: eco/test_cone_proof.py eco/cone_proof.py eco/netlist_patch.py | $(ECO_PYTHON)
+	mkdir -p $(ECO_BUILD)
+	$(ECO_PYTHON) eco/test_cone_proof.py > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py eco/cone_proof.py \
+  $(ECO_BUILD)/proof_test.log | $(ECO_PYTHON)
+	$(ECO_PYTHON) eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
 	  --positions $(BUILD)/final.def --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
-	  --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
+	  $(foreach load,$(ECO_READBACK_LOADS),--reserve '$(load)') --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	grep -E "^(new|changed|base|cells)" $(ECO_BUILD)/patch.rpt
 
