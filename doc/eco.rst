@@ -47,17 +47,30 @@ No tool computes a functional patch, so the ECO stage derives it from the ECO RT
    never decode the new register.
 3. A register changes when its next state differs, or when a new register reaches its
    input, since a net that a new register reaches has no equal in the base however alike
-   its patterns look. A net of the ECO netlist is taken from the base when its patterns
-   equal those of a base net, or their complement through an inverter, unless a new
-   register reaches it or it holds fewer than 64 ones or zeros.
+   its patterns look. A net of the ECO netlist whose patterns equal those of a base net,
+   or their complement, is a candidate for that base net; it is taken (through an
+   inverter for a complement) only when a SAT solver proves the two nets equal as
+   functions of the register outputs, memory outputs and input ports, with ``scan_en`` at
+   0 (``eco/cone_proof.py``). Patterns that agree are only a hint: on the base layout one
+   candidate for the threshold register's write enable agreed on all 2,048 patterns and
+   was refuted, since it differs in a sparse state.
 4. For each changed register, a small ECO cone whose patterns equal a base net when the
    new registers are held at 0 or 1 takes that net's place. Otherwise the register's
    whole fan-in cone is copied, stopping at taken nets, registers and ports. New
    registers get their cones copied the same way.
 5. Gates of the base that no longer drive anything are removed.
-6. Loads are counted against Liberty's fanout limit of 8: a new register joins a clock
-   leaf with room, a taken base net is chosen among equal ones with room, and a new net
-   over the limit drives its loads through buffers. Clock leaves are never buffered.
+6. Loads are counted against Liberty's fanout limit of 8, with the loads that
+   ``eco/readback.tcl`` adds reserved: a new register joins a clock leaf with room, a
+   taken base net is chosen among equal ones with room, and a new net over the limit
+   drives its loads through buffers. Where that buffer would be the ninth load of a full
+   base net, base loads move onto the buffer as well, scan inputs first. Clock leaves are
+   never buffered.
+7. The edits are applied to a copy of the base netlist, and every register, memory input
+   and output port that a changed net reaches is proved equal to the ECO netlist's by the
+   same solver. A step-4 join whose ends are refuted is dropped and the patch is made
+   again; an end that stays unproved, or whose proof runs out of its conflict budget,
+   stops the stage. The ring node's data register is left to the readback below, and is
+   proved by the sign-off's equivalence check with the rest.
 
 Synthesis rebuilds the whole register-file read multiplexer around the two new
 addresses, and copying its cone would take about 200 cells. The base reads 0 at those
@@ -65,10 +78,11 @@ addresses, so ``eco/readback.tcl`` instead ORs the threshold's bits into the rin
 data register after the multiplexer, with 33 cells written by hand, and the patch leaves
 that register alone.
 
-The patched netlist must then be proved equal to the ECO RTL, so that neither a wrong
-match nor a wrong hand-written gate can pass unseen. The patterns are dense (every source
-is 1 in about half of them), and the proof has shown a match that holds on them and fails
-in a sparse state, so sparse patterns belong in step 2.
+The ring clock's frozen tree has 112 leaves with 9 free sinks under the fanout limit, and
+the ECO adds 12 ring-domain registers (the threshold register). Three of them therefore
+join a full leaf, whose fanout becomes 9 against Liberty's limit of 8. The requirements
+freeze the tree and put new flops on existing leaves, so no patch can keep both; the
+sign-off lists it as open.
 
 Layout
 ------
