@@ -6,6 +6,11 @@ undriven nets; they pair across netlists by the labels that the patch's simulati
 clauses from its Liberty function's truth table, so that two nets are equal when the SAT solver
 finds no assignment of the sources under which they differ. A proof that runs out of its
 conflict budget is undecided, and an undecided proof is never taken for equality.
+
+Held inputs (scan_en) are free unless a proof asks to hold them at 0: a net taken from the
+base must equal its ECO net in every mode, since a base net that only equals it with scan_en
+at 0 (an inverted scan enable for a constant 1, say) breaks scan shift; the registers' next
+states are compared in functional mode, as the sign-off's equivalence check does.
 """
 import re
 
@@ -18,7 +23,7 @@ CONSTANTS = {'1\'b0': False, '1\'h0': False, '1\'b1': True, '1\'h1': True}
 class Prover:
     def __init__(self, cells, held, compile_function, words, conflicts=100000):
         self.cells = cells
-        self.held = set(held)
+        self.held = sorted(held)
         self.compile_function = compile_function
         self.words = words
         self.conflicts = conflicts
@@ -67,7 +72,7 @@ class Prover:
         labels = {}
         drivers = {}
         for port in netlist.inputs:
-            labels[port] = None if port in self.held else 'port:' + port
+            labels[port] = 'port:' + port
         for name, (master, pins) in netlist.instances.items():
             kind = netlist.kind(name)
             if kind in ('flop', 'latch', 'macro', 'gate'):
@@ -162,8 +167,9 @@ class Prover:
         state['variables'][key] = literal
         return literal
 
-    def equal_literals(self, first, second, inverted=False):
-        """True when proved equal (or complementary), False when a difference was found, None when undecided."""
+    def equal_literals(self, first, second, inverted=False, hold=False):
+        """True when proved equal (or complementary), False when a difference was found, None when undecided;
+        with hold, only in the states where the held inputs are 0."""
         if inverted:
             second = -second
         if first == second:
@@ -174,13 +180,16 @@ class Prover:
         self.solver.add_clause([-differ, first, second])
         self.solver.add_clause([-differ, -first, -second])
         self.solver.conf_budget(self.conflicts)
-        result = self.solver.solve_limited(assumptions=[differ])
+        assumptions = [differ]
+        if hold:
+            assumptions += [-self.source('port:' + port) for port in self.held]
+        result = self.solver.solve_limited(assumptions=assumptions)
         self.solver.add_clause([-differ])
         if result is None:
             self.undecided += 1
             return None
         return not result
 
-    def equal(self, first_netlist, first_net, second_netlist, second_net, inverted=False):
+    def equal(self, first_netlist, first_net, second_netlist, second_net, inverted=False, hold=False):
         return self.equal_literals(self.variable(first_netlist, first_net),
-                                   self.variable(second_netlist, second_net), inverted)
+                                   self.variable(second_netlist, second_net), inverted, hold)

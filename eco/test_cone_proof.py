@@ -59,7 +59,16 @@ def main():
     first.instances['r'] = ('dff', {'D': good_net, 'SCD': 'a3', 'SCE': 'scan_en', 'CLK': 'c', 'Q': 'rq'})
     second.instances['r'] = ('dff', {'D': 'o16n', 'SCD': 'a5', 'SCE': 'scan_en', 'CLK': 'c', 'Q': 'rq'})
     cases.append(('next states under a held scan enable',
-                  prover.equal_literals(prover.next_state(first, 'r'), prover.next_state(second, 'r')), True))
+                  prover.equal_literals(prover.next_state(first, 'r'), prover.next_state(second, 'r'), hold=True), True))
+    cases.append(('the same next states with the scan enable free',
+                  prover.equal_literals(prover.next_state(first, 'r'), prover.next_state(second, 'r')), False))
+    # a constant 1 against an inverted scan enable, equal only with the scan enable held
+    third = Small(inputs, {'t': ('inv', {'A': 'scan_en', 'Y': 'scan_en_n'})})
+    fourth = Small(inputs, {'t1': ('or2', {'A': 'a0', 'B': 'a0_n', 'X': 'one'}),
+                            't2': ('inv', {'A': 'a0', 'Y': 'a0_n'})})
+    cases.append(('an inverted scan enable for a constant 1', prover.equal(third, 'scan_en_n', fourth, 'one'), False))
+    cases.append(('the same with the scan enable held', prover.equal(third, 'scan_en_n', fourth, 'one', hold=True),
+                  True))
     for name, result, expected in cases:
         print('%-50s %s (expected %s)' % (name, result, expected))
         if result is not expected:
