@@ -62,7 +62,7 @@ $(ECO_BUILD)/proof_test.log: eco/test_cone_proof.py eco/cone_proof.py eco/netlis
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py eco/cone_proof.py \
   $(ECO_BUILD)/proof_test.log | $(ECO_PYTHON)
 	$(ECO_PYTHON) eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
-	  --positions $(BUILD)/final.def --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
+	  --positions $(BUILD)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
 	  $(foreach load,$(ECO_READBACK_LOADS),--reserve '$(load)') --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	grep -E "^(new|changed|base|cells)" $(ECO_BUILD)/patch.rpt

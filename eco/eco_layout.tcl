@@ -62,17 +62,29 @@ proc mean_place {inst} {
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-# a new register starts beside the register whose clock leaf and scan chain it joins
-dict for {name anchor} $eco_anchors {
+# a new register takes the free stretch of a row nearest the register whose clock leaf and scan chain it joins,
+# which the patch chose (eco_places); it is set in the row's orientation and held there while the other new cells
+# are legalized around it, since a smaller cell that starts on it would otherwise push it far away
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row starts at y $y"
+}
+dict for {name place} $eco_places {
   set inst [$block findInst $name]
-  $inst setLocation {*}[[$block findInst $anchor] getLocation]
-  $inst setPlacementStatus PLACED
+  # the orientation first, since the location is the corner of the placed outline
+  $inst setOrient [row_orient [lindex $place 1]]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus FIRM
 }
 
 # cells whose inputs are new cells too take two rounds to settle
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $new_cells {
-    if {[dict exists $eco_anchors [$inst getName]]} {
+    if {[dict exists $eco_places [string map {\\ {}} [$inst getName]]]} {
       continue
     }
     set place [mean_place $inst]
@@ -100,8 +112,8 @@ foreach inst [$block getInsts] {
 set removed_fillers 0
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
-  for {set dx -2} {$dx <= 2} {incr dx} {
-    for {set dy -2} {$dy <= 2} {incr dy} {
+  for {set dx -5} {$dx <= 5} {incr dx} {
+    for {set dy -5} {$dy <= 5} {incr dy} {
       set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
       if {![dict exists $fillers $key]} {
         continue
@@ -118,7 +130,7 @@ puts "ECO cells [llength $new_cells], fillers removed $removed_fillers"
 
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM}} {
     $inst setPlacementStatus PLACED
   }
 }
