@@ -115,6 +115,11 @@ with the ECO of the ECO document applied, and it awaits the back panel's flicker
 Software that never writes ``FAST_THRESHOLD`` sees no difference between the revisions
 except the readback of 0x0025 and 0x0026.
 
+The fast-attack revision's 37 new registers are new sinks of the unchanged clock tree.
+Three of its 12 ring-domain registers sit on ring-clock leaves that were already full, so
+those three leaves drive 9 sinks against Liberty's fanout limit of 8 (run 020); the
+revision is not signed off while that stands.
+
 .. list-table:: Standard-cell power at the typical corner, 128 MHz
    :header-rows: 1
 
@@ -129,10 +134,10 @@ except the readback of 0x0025 and 0x0026.
      - 1.68%
      - 017
    * - Fast attack
-     - 105.9 mW
-     - 1.44%
-     - 1.68%
-     - 019
+     - 104.9 mW
+     - 1.45%
+     - 1.69%
+     - 020
 
 The SRAMs' share of these figures rests on their Liberty tables and behavioral models
 and is an estimate.

@@ -70,6 +70,51 @@ gave the same final DEF twice (``cmp``).
 Slack before and after: the base layout has setup +0.095 ns and hold +0.070 ns (run 017);
 the ECO layout has the same.
 
+Sign-off with ``--record`` on this layout, every check but drc and lvs
+(``signoff run signoff/lde_eco.toml --record -j 3 --only ...``, 64 minutes beside the
+extra DRC rules of run 021), then lvs on its own (``--only lvs``, 28 minutes)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  structure    6 of 6 items passed, 75 s
+  PASS  equiv        6 of 6 items passed, 207 s
+  PASS  placement    3 of 3 items passed, 304 s
+  PASS  crossings    8 of 8 items passed, 313 s
+  PASS  frozen       5 of 5 items passed, 442 s
+  PASS  antenna      1 of 1 items passed, 966 s
+  PASS  power        4 of 4 items passed, 1286 s
+  PASS  coverage     4 of 4 items passed, 1365 s
+  PASS  grid         7 of 7 items passed, 1371 s
+  PASS  parasitics   3 of 3 items passed, 1555 s
+  OPEN  electrical   13 of 19 items passed, 1555 s
+  PASS  slack        36 of 36 items passed, 1566 s
+  PASS  corners      12 of 12 items passed, 1567 s
+  PASS  ir           2 of 2 items passed, 1780 s
+  PASS  rtl          7 of 7 items passed, 1886 s
+  PASS  clocks       16 of 16 items passed, 2369 s
+  PASS  exceptions   3 of 3 items passed, 2369 s
+  PASS  sdc          23 of 23 items passed, 2370 s
+  PASS  constrained  19 of 19 items passed, 2370 s
+  PASS  bench        16 of 16 items passed, 2773 s
+  PASS  macros       15 of 15 items passed, 2774 s
+  PASS  routing      6 of 6 items passed, 3144 s
+  PASS  gatesim      24 of 24 items passed, 3403 s
+  PASS  mutants      2 of 2 items passed, 3848 s
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... power_mw=117.31 period_ns=7.8125 setup_slack_ns=0.094686 hold_slack_ns=0.06975
+    timed_endpoints=67766 ... eco_cells_added_or_moved=278 eco_cells_removed=52 eco_cells_resized=0
+  SIGNOFF PARTIAL lde-eco (not signed off): 27 passed; open: electrical; not applicable: rebuilt,
+    levels, faults, record; not run: drc, lvs
+
+  PASS  lvs          12 of 12 items passed, 1676 s
+
+The electrical check's only misses are the three ring-clock leaves (fanout 9 of 8, in
+both modes at every corner). IR drop 0.11% (VDD) and 0.09% (VSS); coverage 100% of lines
+and 99.7% of branches; mutants 86.7% (26 of 30) and 95% of control (19 of 20), with the
+base's survivors. The 19 figures went to ``runs/signoff.csv`` as the ECO revision's
+record. The DRC check follows at the end of this record.
+
 Own checks on this layout, all passing:
 
 .. list-table::

@@ -15,3 +15,22 @@ lde,setup_slack_ns,0.094686
 lde,synth_cells,101213
 lde,timed_endpoints,67593
 lde,wire_length_um,6.82507e+06
+lde-eco,bench_front_pixels_per_kclk,4000
+lde-eco,bench_latency_clocks,20
+lde-eco,cell_area_um2,1.87791e+06
+lde-eco,core_area_um2,5.68887e+06
+lde-eco,die_area_um2,5.79538e+06
+lde-eco,die_aspect,1.5
+lde-eco,eco_cells_added_or_moved,278
+lde-eco,eco_cells_removed,52
+lde-eco,eco_cells_resized,0
+lde-eco,excepted_endpoints,4120
+lde-eco,exceptions,22
+lde-eco,hold_slack_ns,0.06975
+lde-eco,max_delays_ns,7.8
+lde-eco,period_ns,7.8125
+lde-eco,power_mw,117.312
+lde-eco,setup_slack_ns,0.094686
+lde-eco,synth_cells,101527
+lde-eco,timed_endpoints,67766
+lde-eco,wire_length_um,6.87582e+06

@@ -141,7 +141,9 @@ in the clean checkout of run 018.
 
 The project needs the tools named in `tools/README.rst`, which also says which tool runs
 each step, together with the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD-flow-scripts under
-`$FLOW_HOME`, Verilator, Yosys and KLayout. Sign-off uses the installed `signoff` command,
+`$FLOW_HOME`, Verilator, Yosys and KLayout. The ECO patch proves its netlist edits with
+the SAT solvers of the `python-sat` package, which `make eco-patch` installs into a
+virtual environment under `build/`. Sign-off uses the installed `signoff` command,
 which the project needs and does not contain. Build results go to `build/`, which may be a
 link to a scratch folder.
 
@@ -150,7 +152,7 @@ link to a scratch folder.
 | `make synth floorplan place cts route final gds` | Each stage's database and DEF of the base revision in `build/lde/` |
 | `make eco-source eco-gds` | The ECO sources in `build/eco/src/`, and the ECO layout from the base's final database in `build/eco/` |
 | `make views`, `make eco-views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner of each revision |
-| `make picture` | `doc/layout_placed.png` and `doc/layout_routed.png` |
+| `make picture`, `make eco-picture` | `doc/layout_placed.png` and `doc/layout_routed.png`; `doc/eco_placed.png`, the ECO's cells on the ECO layout |
 | `make model-check` | Reference tables against gamma 2.2 and the front and back product |
 | `make bench`, `make eco-bench` | Lock, design and bench checks of the sign-off command, for each revision |
 | `make scan-shift four-state power equivalence` | Netlist checks of the base: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
