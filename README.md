@@ -18,22 +18,14 @@ clean checkout of commit `645042a`, with `build/` empty, rebuilt every stage to 
 that layout (run 017). Its layout equals run 013's exactly (the same final DEF), and its
 sign-off figures equal run 013's record. The RTL is frozen at commit `eff6a97`.
 
-Open: the fast-attack revision is not signed off, and its patch is not yet correct.
-
-- Run 018, a clean checkout of commit `fa1966f` (patch of 236 cells): the whole sign-off
-  failed `equiv`, because the write logic of the 12 new threshold register bits differs
-  from the ECO RTL's in one sparse state, and `electrical`, with 36 pins over the fanout
-  limit, and `gatesim`, where the bench's `fast_attack` run on the final netlist reads
-  0x64 back from 0x0025 where 0x2c was written, the same fault seen at the ports. Frozen,
-  slack, clocks, LVS, routing, power and IR drop passed. DRC, mutants and the RTL check
-  had not finished when this README was written.
-- Run 019, commit `fa0bc18` (patch of 279 cells, counting loads): the frozen check, scan
-  shift, insertion delay, floorplan, four-state and power checks pass, and 17 pins remain
-  one load over the fanout limit. Its threshold register's write logic comes from the
-  same patch method as run 018's. Neither an equivalence check nor a whole sign-off of
-  this layout was run.
-- The release run of the ECO, the kit's extra DRC rules and release 1.0 are open too (Open
-  items). `signoff/pending` lists what fails.
+Open: the fast-attack revision is built, proved equal to its RTL and recorded, but not
+signed off. On its layout of commit `91be718` (run 020) the sign-off with `--record`
+passes 27 checks (all but DRC and LVS), LVS passes in a run of its own, DRC was running
+when this was written, and `electrical` stays open: three ring-clock leaves drive 9 sinks
+against Liberty's fanout limit of 8. The ring clock's frozen tree has 9 free sinks and the
+ECO adds 12 ring-domain registers, which the requirements put on existing leaves, so the
+limit and the frozen tree cannot both hold (Open items). The release run of the ECO and
+release 1.0 wait on it. `signoff/pending` lists what fails.
 
 ## Base revision
 
@@ -65,54 +57,54 @@ share of power rests on their behavioral models and Liberty tables and is an est
 ## Fast-attack revision
 
 The fast-attack revision keeps every figure of the base that the ECO does not touch:
-outline, pins, SRAM places and orientations, and the clock tree (frozen check, runs 018
-and 019). Its own figures, for the layout of commit `fa0bc18` (run 019) unless a row names
-run 018 (the layout of commit `fa1966f`):
+outline, pins, SRAM places and orientations, and the clock tree's cells and places (frozen
+check). Every figure below comes from run 020, the ECO layout of commit `91be718` built in
+this working tree from the base layout of run 017 (the same final DEF).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cell disturbance | at most 300 cells added or moved | 279 added, 0 moved (52 removed, 0 resized) | 019 |
-| Clock tree, SRAMs, pins, outline | unchanged | frozen check passes; the 37 new registers are the only new sinks | 019 |
-| New registers on existing clock leaves and scan chains | all | 37 of 37; scan shift through 17 chains, 29,738 flop values | 019 |
-| Fanout, slew and capacitance | Liberty's limits | fanout: 17 pins one load over the limit of 8 (36 in run 018); slew and capacitance within | 019 |
-| Core and ring clocks, every mode and corner | met | setup and hold met (slack check passes) | 018 |
-| Clock insertion delay | at most 3.0 ns, slow corner | 1.993 ns worst of 14,899 clock pins (own check) | 019 |
-| Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (105.9 mW full load, typical corner) | 019 |
-| Floorplan and scan targets | SRAM places and orientations as in the base | 0 failed | 019 |
-| Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes | 018 |
-| Equivalence with the ECO RTL | proved | not proved: sign-off's equiv finds the 12 `fast_threshold` registers' write logic wrong in a sparse state, and the bench on the final netlist reads a wrong threshold back; own check INCONCLUSIVE | 018 |
+| Cell disturbance | at most 300 cells added or moved | 278 added, 0 moved (52 removed, 0 resized) | 020 |
+| Clock tree, SRAMs, pins, outline | unchanged | frozen check passes; the 37 new registers are the only new sinks | 020 |
+| New registers on existing clock leaves and scan chains | all | 37 of 37, each within 50 um of its anchor; scan shift through 17 chains | 020 |
+| Fanout, slew and capacitance | Liberty's limits | open: 3 ring-clock leaves drive 9 sinks (limit 8); every other pin within fanout, slew and capacitance | 020 |
+| Core and ring clocks, every mode and corner | met | setup +0.095 ns, hold +0.070 ns, as the base | 020 |
+| Clock slew | at most 150 ps | met (clocks check passes) | 020 |
+| Clock insertion delay | at most 3.0 ns, slow corner | 1.785 ns worst (own check) | 020 |
+| Idle standard-cell power | at most 15% of full load | 1.45% with no input, 1.69% with display off (104.9 mW full load, typical corner) | 020 |
+| Static IR drop | at most 3% per rail | 0.11% | 020 |
+| Floorplan and scan targets | SRAM places and orientations as in the base | 0 failed | 020 |
+| Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist | 020 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 020 |
+| Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches | 020 |
+| LVS, antennas, router | clean | clean, 0, 0 | 020 |
+| DRC | clean | running when this was written | 020 |
+
+The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make eco-picture`:
+
+![ECO cells](doc/eco_placed.png)
 
 ## Release
 
 Release 1.0 is both revisions signed off with the release bars from one clean `make
 signoff`. It is not made: the base revision meets the release bars (run 017, commit
-`645042a`), and the fast-attack revision needs a correct, proved patch, the fanout fixed,
-a whole sign-off and its release run. Until then the hand-off views of both revisions
-(`make views`, `make eco-views`) serve integration trials only; those in hand were built
-in the clean checkout of run 018.
+`645042a`), and the fast-attack revision fails its fanout limit on three ring-clock leaves,
+which no patch can mend while the tree stays frozen. The ECO's release run and the clean
+`make signoff` of both revisions have therefore not been run. Until then the hand-off
+views of both revisions (`make views`, `make eco-views`) serve integration trials only.
 
 ## Open items
 
 `signoff/pending` lists what fails now, each with its figure.
 
-- The ECO patch gives the 12 `fast_threshold` register bits a write enable that differs
-  from the ECO RTL's in a sparse state (sign-off's `equiv`, run 018): the random patterns
-  that choose cut points are dense, and a base net that agrees with the ECO net on them
-  was taken. The fix is to add sparse patterns and to prove each patch with `equiv`
-  before its layout is signed off.
-- The fast-attack revision is not signed off. Its layout of commit `fa0bc18` has 17 pins
-  one load over the fanout limit (run 019), and neither a whole sign-off of that layout nor
-  the release run has been made. `signoff run --release` refuses to write the record, so a
-  revision's first whole run records its figures and a release run follows it.
-- The project's own equivalence check of the ECO layout against the ECO RTL does not
-  conclude: it ends INCONCLUSIVE ("no relation between the registers was found; name the
-  reset"), and in earlier tries it reported a difference at `ring_out_data` that the
-  sign-off's proof has since explained (the first item).
-- The kit's extra DRC rules have run only in part on the base layout: LU.a is clean, and
-  the other five decks did not finish (run 015). They take about three hours on five
-  otherwise idle cores at this size. Density rules were not run and no metal fill is
-  drawn.
-- Release 1.0 waits on the items above.
+- Three ring-clock leaves of the fast-attack revision drive 9 sinks against Liberty's
+  fanout limit of 8 (run 020). The frozen tree's 112 ring-clock leaves have 9 free sinks,
+  and the ECO adds 12 ring-domain registers (the threshold register), which the
+  requirements put on existing clock leaves. A new leaf buffer would change the frozen
+  tree; the choice between the two is the customer's.
+- The ECO revision's release run and release 1.0 wait on the item above.
+- The kit's extra DRC rules on the base layout: see run 021 (LU.a, LU.d, LU.d1 and the
+  93 rules of one more deck clean; the front-end deck and LU.c were still running when
+  this was written). Density rules were not run and no metal fill is drawn.
 - Mutants that survive: a bit of the vertical interpolator's slope product that cannot reach
   an output, three lost resets of registers written before use, and a pass setting latched at
   the end of pooling that differs only if the height is loaded at an overrun frame, which the
@@ -120,6 +112,9 @@ in the clean checkout of run 018.
   falls in the ECO logic; the ECO's copy of the threshold in the filter pass is not
   tested apart from its shadow, for the same reason as the pass height.
 - No run writes `STATUS` or 0x0025 during a hold (design review row A1).
+- The ECO patch's proofs cover the nets it takes from the base and the ends it reaches;
+  the 33 readback cells of `eco/readback.tcl` are proved only by the sign-off's equiv
+  check and the own equivalence check, which both pass on run 020's layout.
 
 ## Layout of the repository
 
