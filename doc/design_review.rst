@@ -192,12 +192,13 @@ writer could take two ways.
        and the readback register is judged unchanged. The first ECO layout failed the
        equivalence proof at ``ring_out_data``.
      - high
-     - A net that a new register reaches is never matched, nor is one whose words hold
-       fewer than 64 ones or zeros in 2,048 patterns. The access address is biased to
-       0x0025 and 0x0026 in two thirds of the patterns. The patch must then pass the
-       sign-off's equivalence proof, which still finds the write enable of the new register
-       bits wrong in a sparse state that dense random patterns miss (open).
-     - sign-off ``equiv`` of ``lde-eco``
+     - A net that a new register reaches is never matched. The access address is biased
+       to 0x0025 and 0x0026 in two thirds of the patterns. Equal words only name a
+       candidate: a base net is taken only when a SAT solver proves it equal to the ECO
+       net with ``scan_en`` free, and every end that the edits reach is proved equal in
+       functional mode (run 020: 121 matches proved, 4 refuted, among them the write
+       enable that run 018's layout had taken).
+     - ``eco/test_cone_proof.py``; sign-off ``equiv`` of ``lde-eco`` (passes, run 020)
    * - E2
      - With ``scan_en`` random, every stitched flop's next state differs from the ECO
        netlist's, and every cone is copied.
@@ -209,9 +210,11 @@ writer could take two ways.
      - The final database is full of fillers, so new cells placed beside fixed ones find
        no site.
      - medium
-     - Fillers in a 50 um square around each new cell are removed, the new cells are legalized with
-       every base cell locked, and the gaps are filled again. Sign-off's frozen check
-       counts the result.
+     - Each new register starts in the free stretch of a row nearest its anchor, chosen
+       by the patch from the base's fillers, and is held there; fillers within 50 um of
+       each new cell are removed, the new cells are legalized with every base cell
+       locked, and the gaps are filled again. Sign-off's frozen check counts the result,
+       and its clocks check the slew of the leaves that the new registers join.
      - ``lde-eco`` frozen and goals
    * - E4
      - A clock leaf that gains a sink is rerouted, which moves the wire of every sink on it.
