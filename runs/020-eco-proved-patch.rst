@@ -143,3 +143,17 @@ The ring clock's frozen tree has 112 leaves, 105 of them with 8 sinks, 5 with 7 
 (the threshold register), which the requirements put on existing clock leaves of the
 frozen tree. Three of them therefore join full leaves, which then drive 9 sinks. Either
 the limit or the frozen tree gives way; ``signoff/pending`` lists it as open.
+
+DRC
+---
+
+``signoff run signoff/lde_eco.toml --only drc -j 4`` on the same layout (44 minutes, after
+the record run had ended)::
+
+  PASS  drc          3 of 3 items passed, 2636 s
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+          note: density was not checked
+
+With it, every check of the ECO configuration has run on this layout: 29 pass, and
+``electrical`` is open with the reason above. No ``--release`` run was made, since the
+open fanout fails it.

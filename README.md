@@ -20,8 +20,8 @@ sign-off figures equal run 013's record. The RTL is frozen at commit `eff6a97`.
 
 Open: the fast-attack revision is built, proved equal to its RTL and recorded, but not
 signed off. On its layout of commit `91be718` (run 020) the sign-off with `--record`
-passes 27 checks (all but DRC and LVS), LVS passes in a run of its own, DRC was running
-when this was written, and `electrical` stays open: three ring-clock leaves drive 9 sinks
+passes 27 checks (all but DRC and LVS), DRC and LVS pass in runs of their own, and
+`electrical` stays open: three ring-clock leaves drive 9 sinks
 against Liberty's fanout limit of 8. The ring clock's frozen tree has 9 free sinks and the
 ECO adds 12 ring-domain registers, which the requirements put on existing leaves, so the
 limit and the frozen tree cannot both hold (Open items). The release run of the ECO and
@@ -77,7 +77,7 @@ this working tree from the base layout of run 017 (the same final DEF).
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 020 |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches | 020 |
 | LVS, antennas, router | clean | clean, 0, 0 | 020 |
-| DRC | clean | running when this was written | 020 |
+| DRC | clean | clean (main rule deck) | 020 |
 
 The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make eco-picture`:
 
