@@ -30,7 +30,7 @@ release 1.0 wait on it. `signoff/pending` lists what fails.
 ## Base revision
 
 Every figure comes from run 017, the clean checkout of commit `645042a`, unless its row
-names another run. Run 015 ran on the GDS of run 013 (layout commit `7a04097`), whose
+names another run. Runs 015 and 021 ran on the GDS of run 013 (layout commit `7a04097`), whose
 layout equals run 017's.
 
 | Target | Specification | Measured | Run |
@@ -47,7 +47,7 @@ layout equals run 017's.
 | Starting utilization | 62% | 61.9% (67.1% after placement, repair and the tree) | 017 |
 | Standard cells | about 110,000 | 101,213 synthesized, 116,222 placed | 017 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | 017 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck; extra rules: LU.a only, run 015) | 017, 015 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks | 017, 021 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 017 |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT | 017 |
 
@@ -102,9 +102,8 @@ views of both revisions (`make views`, `make eco-views`) serve integration trial
   requirements put on existing clock leaves. A new leaf buffer would change the frozen
   tree; the choice between the two is the customer's.
 - The ECO revision's release run and release 1.0 wait on the item above.
-- The kit's extra DRC rules on the base layout: see run 021 (LU.a, LU.d, LU.d1 and the
-  93 rules of one more deck clean; the front-end deck and LU.c were still running when
-  this was written). Density rules were not run and no metal fill is drawn.
+- Density rules were not run on either revision and no metal fill is drawn; the kit's
+  extra DRC rules ran on the base layout only (run 021, 0 markers).
 - Mutants that survive: a bit of the vertical interpolator's slope product that cannot reach
   an output, three lost resets of registers written before use, and a pass setting latched at
   the end of pooling that differs only if the height is loaded at an overrun frame, which the
