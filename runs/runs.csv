@@ -16,7 +16,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 015,7a04097,drc,,,,,,,,the kit's extra DRC rules on the base GDS: deck LU.a 0 markers; the other five decks stopped unfinished
 016,0d7610a,eco,,,,,0,,,ECO patch tries a to d: 193 / 475 / 403 / 236 cells added; equivalence of d under investigation
 017,645042a,signoff,0.095,0.000,0.070,9,0,3819511,116222,make signoff-base from a clean checkout with --release: SIGNOFF PASS; every own check passes
-018,fa1966f,signoff,,,,,,,,ECO revision from a clean checkout (236 cells): whole sign-off with --record FAIL on electrical (fanout 36 pins), equiv (12 fast_threshold registers) and gatesim (fast_attack readback on the final netlist); slack and frozen pass
+018,fa1966f,signoff,,,,,,,,"ECO revision from a clean checkout (236 cells): whole sign-off with --record FAIL on electrical (fanout 36 pins), equiv (12 fast_threshold registers) and gatesim (fast_attack readback on the final netlist); slack and frozen pass"
 019,fa0bc18,eco,,,,,,,,ECO patch within the fanout limit (279 cells): frozen PASS; electrical FAIL (17 pins one load over); own checks pass
-020,91be718,eco,0.095,0.000,0.070,,,,,ECO from the proved patch (278 cells added, 0 moved, 52 removed): sign-off with --record: 27 passed and lvs PASS; electrical open (3 ring-clock leaves at 9 sinks); own checks pass; equivalence proved
+020,91be718,eco,0.095,0.000,0.070,,,,,"ECO from the proved patch (278 cells added, 0 moved, 52 removed): sign-off with --record: 27 passed and lvs PASS; electrical open (3 ring-clock leaves at 9 sinks); own checks pass; equivalence proved"
 021,7a04097,drc,,,,,0,,,the kit's extra DRC rules on the base layout (GDS of run 013): all six decks 0 markers; PASS drc in 14942 s
