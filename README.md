@@ -16,7 +16,9 @@ Closed: the base revision is signed off with the release bars. `make signoff-bas
 clean checkout of commit `645042a`, with `build/` empty, rebuilt every stage to GDS, ran
 `signoff run signoff/lde.toml --release` to SIGNOFF PASS, and every own check passed on
 that layout (run 017). Its layout equals run 013's exactly (the same final DEF), and its
-sign-off figures equal run 013's record. The RTL is frozen at commit `eff6a97`.
+sign-off figures equal run 013's record. The RTL is frozen at commit `eff6a97`. The kit's
+extra DRC rules found 0 markers in all six decks on the same layout (run 021, on the GDS of
+layout commit `7a04097`, whose final DEF equals run 017's).
 
 Open: the fast-attack revision is built, proved equal to its RTL and recorded, but not
 signed off. On its layout of commit `91be718` (run 020) the sign-off with `--record`
@@ -24,8 +26,10 @@ passes 27 checks (all but DRC and LVS), DRC and LVS pass in runs of their own, a
 `electrical` stays open: three ring-clock leaves drive 9 sinks
 against Liberty's fanout limit of 8. The ring clock's frozen tree has 9 free sinks and the
 ECO adds 12 ring-domain registers, which the requirements put on existing leaves, so the
-limit and the frozen tree cannot both hold (Open items). The release run of the ECO and
-release 1.0 wait on it. `signoff/pending` lists what fails.
+limit and the frozen tree cannot both hold (Open items). Run 020's layout was built in
+this working tree from run 017's base layout, not from a clean checkout. The release run
+of the ECO, the clean `make signoff` of both revisions and release 1.0 wait on it.
+`signoff/pending` lists what fails.
 
 ## Base revision
 
