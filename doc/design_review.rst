@@ -240,4 +240,5 @@ writer could take two ways.
      - low
      - The interface document states that every write during a hold is rejected and sets
        the bit, reserved addresses and ``STATUS`` included.
-     - No run writes ``STATUS`` or 0x0025 during a hold.
+     - ``ring`` in both revisions, which writes 1 to ``STATUS`` bit 1 and writes 0x0025,
+       each in a hold of its own that starts with the bit clear

@@ -272,7 +272,7 @@
      dut_write(FRAME_COUNT, 8'h33);
      dut_write(OVERRUN_COUNT, 8'h44);
      dut_write(GEOMETRY_ERRORS, 8'h55);
-@@ -2162,6 +2282,21 @@
+@@ -2199,6 +2319,21 @@
      out_mode = OUT_FREE;
    endtask
  
@@ -294,7 +294,7 @@
    // run
  
    initial begin
-@@ -2181,17 +2316,18 @@
+@@ -2218,17 +2353,18 @@
      void'($urandom(seed));
      build_tables();
      reg_model_reset();

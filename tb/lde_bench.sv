@@ -2159,6 +2159,43 @@ module lde_bench #(
       fail("STATUS write-rejected bit not cleared by writing 1");
     dut_write(WIDTH, 8'd9);
     expect_read(WIDTH, 8'd9, "write after the hold");
+
+    // a clearing write to STATUS is rejected too, so it sets the bit that it would clear
+    step = "STATUS written during a hold";
+    dut_write(UPDATE, 8'h01);
+    expect_read(UPDATE, 8'h01, "update pending while a frame runs");
+    dut_write(STATUS, 8'h02);
+    read_status(value);
+    if (!value[1])
+      fail("STATUS write-rejected bit not set by a write of 1 to it during a hold");
+    dut_write(STATUS, 8'h02);
+    read_status(value);
+    if (!value[1])
+      fail("STATUS write-rejected bit cleared by a second write of 1 to it during a hold");
+    push_invalid(4);
+    push_random_frame(20);
+    rx_drain();
+    wait_update_clear("update at a frame start");
+    read_status(value);
+    if (!value[1])
+      fail("STATUS write-rejected bit lost when the hold ended");
+    clear_rejected();
+
+    step = "0x0025 written during a hold";
+    dut_write(UPDATE, 8'h01);
+    expect_read(UPDATE, 8'h01, "update pending while a frame runs");
+    dut_write(16'h0025, reg_file[16'h0025] ^ 8'h5a);
+    read_status(value);
+    if (!value[1])
+      fail("STATUS write-rejected bit not set by a write to 0x0025 during a hold");
+    expect_read(16'h0025, reg_file[16'h0025], "0x0025 written during a hold");
+    push_invalid(4);
+    push_random_frame(20);
+    rx_drain();
+    wait_update_clear("update at a frame start");
+    expect_read(16'h0025, reg_file[16'h0025], "0x0025 after the hold");
+    clear_rejected();
+    expect_read(FRAME_COUNT, 8'h04, "four frame starts");
     out_mode = OUT_FREE;
   endtask
 
