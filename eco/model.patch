@@ -1,6 +1,6 @@
 --- a/model/lde_model.py
 +++ b/model/lde_model.py
-@@ -33,6 +33,7 @@
+@@ -39,6 +39,7 @@
  RELEASE = 0x0021
  HOLD = 0x0022
  CUT_THRESHOLD = 0x0023
@@ -8,7 +8,7 @@
  BLUR = 0x0030
  MIN_LEVEL = 0x0038
  DECODE_KNOT = 0x0100
-@@ -128,6 +129,7 @@
+@@ -134,6 +135,7 @@
          self.release = regs[RELEASE]
          self.hold = regs[HOLD] & 0xF
          self.cut_threshold = word(CUT_THRESHOLD, 0xFFF)
@@ -16,7 +16,7 @@
          self.blur = [regs[BLUR + k] for k in range(5)]
          self.min_level = max(1, word(MIN_LEVEL, 0xFFF))
          self.decode_knots = [word(DECODE_KNOT + 2 * k, 0xFFFF) for k in range(17)]
-@@ -149,7 +151,8 @@
+@@ -155,7 +157,8 @@
      regs = {CONTROL: 0x01, UPDATE: 0, STATUS: 0, FRAME_COUNT: 0, OVERRUN_COUNT: 0,
              GEOMETRY_ERRORS: 0, WIDTH: 120, HEIGHT: 2160 & 0xFF, HEIGHT + 1: 2160 >> 8,
              ATTACK: 64, RELEASE: 16, HOLD: 4, CUT_THRESHOLD: 256 & 0xFF,
@@ -26,7 +26,7 @@
              MIN_LEVEL: 32, MIN_LEVEL + 1: 0}
      for k, c in enumerate([60, 50, 30, 14, 4]):
          regs[BLUR + k] = c
-@@ -165,9 +168,9 @@
+@@ -171,9 +174,9 @@
  def write_mask(address):
      if address == CONTROL:
          return 0x07
@@ -38,7 +38,7 @@
          return 0x0F
      if BLUR <= address <= BLUR + 4:
          return 0xFF
-@@ -323,8 +326,9 @@
+@@ -331,8 +334,9 @@
          rise = np.maximum((difference > 0).astype(np.int64),
                            (np.maximum(difference, 0) * s.attack) >> 8)
          fall = np.maximum(1, (np.maximum(-difference, 0) * s.release) >> 8)
@@ -58,7 +58,7 @@
  import os
  import shutil
  import sys
-@@ -371,6 +372,252 @@
+@@ -426,6 +427,266 @@
      return lanes, frames
  
  
@@ -114,7 +114,7 @@
 +        # the cut fault acts only in a scene cut, the others only without one
 +        if self.frame_count - 1 != self.fault_frame or scene_cut != (self.fault == 'cut'):
 +            return super().temporal_filter(pooled, scene_cut, dy, dx)
-+        s = self.settings
++        s = self.pass_settings
 +        threshold = s.fast_threshold
 +
 +        # the table rows alone
@@ -143,7 +143,7 @@
 +def play_frame(model, spec):
 +    for address, data in spec['writes']:
 +        model.write(address, data)
-+    front, back, _ = model.frame(spec['clocks'], spec['kind'], spec['vectors'])
++    front, back, _ = model.frame(spec['clocks'], spec['kind'], spec['vectors'], spec['gap'])
 +    return front, back
 +
 +
@@ -163,8 +163,8 @@
 +    low_threshold = 0x0B5
 +    high_threshold = 0xF4A
 +
-+    def play(levels, writes=(), vectors=()):
-+        spec = frame_spec(fast_image(levels, codes), lanes, gap=64 if not frames else NORMAL_GAP,
++    def play(levels, writes=(), vectors=(), kind=0, gap=NORMAL_GAP):
++        spec = frame_spec(fast_image(levels, codes), lanes, kind=kind, gap=64 if not frames else gap,
 +                          writes=writes, vectors=vectors)
 +        previous = (model.filtered, model.hold_count)
 +        play_frame(model, spec)
@@ -266,6 +266,20 @@
 +    # frame 10 shows the last map and clears the rejected bit
 +    levels = base.copy()
 +    play(levels, [(lde.STATUS, 0x02)])
++
++    # frame 11: rises of 400 and 650 at threshold 600
++    levels[0, 1:4] = FAST_BACKGROUND + 400
++    levels[1, 1:4] = FAST_BACKGROUND + 650
++    q, _ = play(levels)
++    assert not taken(q[0, 1], levels[0, 1]) and taken(q[1, 1], levels[1, 1])
++
++    # frame 12 starts just after frame 11's passes have latched their settings, and loads
++    # threshold 200, which frame 11's passes must not use
++    play(base, threshold_writes(200) + UPDATE, kind=1, gap=lde.LATCH_GAP)
++    assert model.settings.fast_threshold == 200 and model.pass_settings.fast_threshold == 600
++
++    # frame 13 shows the map of frame 11
++    play(base)
 +    return lanes, frames
 +
 +
@@ -311,28 +325,20 @@
  CASES = {
      'workload': case_workload,
      'reset_frames': case_reset_frames,
-@@ -382,6 +629,11 @@
+@@ -437,10 +698,12 @@
      'update': case_update,
      'lanes2': case_lanes2,
      'map_rows': case_map_rows,
 +    'fast_attack': case_fast_attack,
-+}
-+
-+FAULT_CHECKS = {
+ }
+ 
+ FAULT_CHECKS = {
+     'overrun': overrun_load_check,
 +    'fast_attack': fast_attack_faults,
  }
  
  
-@@ -394,6 +646,8 @@
- 
- def write_case(directory, name):
-     lanes, frames = CASES[name]()
-+    if name in FAULT_CHECKS:
-+        FAULT_CHECKS[name](frames)
-     model, fronts, backs = lde.run_case(lanes, frames)
-     width = model.settings.width
-     height = model.settings.height
-@@ -493,14 +747,25 @@
+@@ -560,14 +823,27 @@
     * - ``update``
       - Attack, release, hold, threshold, blur and table changes between frames, a
         saturating blur, a write taken without ``UPDATE``, a write rejected while an
@@ -352,11 +358,13 @@
 +       one more at thresholds 181 and 3914, a held block that takes fast attack and then
 +       falls, levels fetched at vectors past every edge of the map, a scene cut at
 +       threshold 300, a rise of 4095 at threshold 4095, rises of one and two at threshold 0,
-+       and a threshold written while an update is pending.
++       a threshold written while an update is pending, and threshold 200 loaded by an
++       overrun frame that starts 13 clocks after frame 11 ends, once frame 11's passes
++       have latched threshold 600, with rises of 400 and 650 in frame 11.
 +
 +For ``fast_attack`` the generator also checks that every rule shows at the outputs: the
 +model with one fast-attack rule broken in one pass, or with a threshold loaded a frame
 +early, or with the rejected write taken, must give other outputs.
  
- The expected outputs assume that a display-off cycle writes ``CONTROL`` as last written
- with bit 2 set, then as last written, each followed by ``UPDATE``, and that every vector
+ For ``overrun`` the generator also checks that frame 5 takes no scene cut with its own
+ settings, takes one with either value that frame 6 loads, and that such a cut would change

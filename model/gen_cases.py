@@ -202,20 +202,75 @@ def case_mv_edges():
     return lanes, frames
 
 
+RESET_THRESHOLD = 256
+OVERRUN_HEIGHT = 2
+OVERRUN_THRESHOLD = 1
+EARLY_HEIGHT = 34
+EARLY_THRESHOLD = 80
+
+
 def case_overrun():
     lanes, width, height = 4, 4, 64
     objects = lamps(width, height, 51, 4)
-    kinds = [0, 0, 1, 0, 0]
+    kinds = [0, 0, 1, 0, 0, 0, 1, 0, 0, 1, 0]
     frames = []
     for f, kind in enumerate(kinds):
         image = render(width, height, f, DAY, objects, 600 + f)
         writes = geometry_writes(width, height) + [(lde.CONTROL, 0x03)] + UPDATE if f == 0 else []
-        gap = {0: 64, 1: NORMAL_GAP}.get(f, NORMAL_GAP)
+        vectors = field(610 + f, {0: (0, 1), 1: (0, -1)})
+        gap = 64 if f == 0 else NORMAL_GAP
         if kind == 1:
             gap = OVERRUN_GAP
-        frames.append(frame_spec(image, lanes, kind=kind, gap=gap, writes=writes,
-                                 vectors=field(610 + f, {0: (0, 1), 1: (0, -1)})))
+        if f == 6:
+            # height and cut threshold loaded at the first frame start after the pass latch
+            writes = geometry_writes(width, OVERRUN_HEIGHT) \
+                + word_writes(lde.CUT_THRESHOLD, OVERRUN_THRESHOLD) + UPDATE
+            image = image[:OVERRUN_HEIGHT]
+            vectors = []
+            gap = lde.LATCH_GAP
+        if f == 7:
+            writes = geometry_writes(width, height) + word_writes(lde.CUT_THRESHOLD, RESET_THRESHOLD) + UPDATE
+        if f == 8:
+            writes = word_writes(lde.CUT_THRESHOLD, EARLY_THRESHOLD) + UPDATE
+        if f == 9:
+            # a height of the same block rows, loaded one clock ahead of the pass latch
+            writes = geometry_writes(width, EARLY_HEIGHT) + UPDATE
+            vectors = []
+            gap = lde.LATCH_GAP - 1
+        if f >= 9:
+            image = image[:EARLY_HEIGHT]
+        frames.append(frame_spec(image, lanes, kind=kind, gap=gap, writes=writes, vectors=vectors))
     return lanes, frames
+
+
+def overrun_load_check(frames):
+    # frame 5's passes take no scene cut with their own settings, and would take one with
+    # either setting that frame 6 loads, so the map shown in frame 7 tells which was used
+    model, fronts, _ = lde.run_case(4, frames)
+    area = 32 * model.settings.width
+    height = len(frames[5]['clocks']) * 4 // area
+    change = abs(model.log[5]['sum'] - model.log[4]['sum'])
+    if model.log[5]['scene_cut'] or change <= RESET_THRESHOLD * area * OVERRUN_HEIGHT \
+            or change <= OVERRUN_THRESHOLD * area * height:
+        raise lde.ModelError(f'overrun: a frame sum change of {change} does not tell the pass settings apart')
+    cut = list(frames)
+    cut[5] = dict(frames[5], writes=word_writes(lde.CUT_THRESHOLD, 0) + UPDATE)
+    _, cut_fronts, _ = lde.run_case(4, cut)
+    first = sum(entry['front'] for entry in model.log[:7])
+    if cut_fronts[first:first + model.log[7]['front']] == fronts[first:first + model.log[7]['front']]:
+        raise lde.ModelError('overrun: a scene cut after frame 5 leaves frame 7 as it is')
+
+    # frame 8's passes take a scene cut with the height that frame 9 loads ahead of the latch,
+    # and none with frame 8's own height
+    change = abs(model.log[8]['sum'] - model.log[7]['sum'])
+    if not model.log[8]['scene_cut'] or change > EARLY_THRESHOLD * area * height:
+        raise lde.ModelError(f'overrun: a frame sum change of {change} does not tell the latched height')
+    uncut = list(frames)
+    uncut[8] = dict(frames[8], writes=word_writes(lde.CUT_THRESHOLD, 0xFFF) + UPDATE)
+    _, uncut_fronts, _ = lde.run_case(4, uncut)
+    first = sum(entry['front'] for entry in model.log[:10])
+    if uncut_fronts[first:] == fronts[first:]:
+        raise lde.ModelError('overrun: frame 10 is the same without a scene cut after frame 8')
 
 
 def case_geometry():
@@ -384,6 +439,10 @@ CASES = {
     'map_rows': case_map_rows,
 }
 
+FAULT_CHECKS = {
+    'overrun': overrun_load_check,
+}
+
 
 # output
 
@@ -394,6 +453,8 @@ def hex_lines(values, bits):
 
 def write_case(directory, name):
     lanes, frames = CASES[name]()
+    if name in FAULT_CHECKS:
+        FAULT_CHECKS[name](frames)
     model, fronts, backs = lde.run_case(lanes, frames)
     width = model.settings.width
     height = model.settings.height
@@ -484,6 +545,12 @@ followed, and its front and back word counts.
        vector enable off.
    * - ``overrun``
      - Frame 2 starts three clocks after frame 1 ends. Frame 3 shows the map of frame 1.
+       Frame 6 starts 13 clocks after frame 5 ends, just after the passes have latched
+       their settings, and its update loads a height of 2 and a cut threshold of 1. Frame
+       7 restores both and shows the map of frame 5, which has a scene cut only if the
+       passes took the newly loaded values. Frame 9 starts 12 clocks after frame 8 ends,
+       so its height of 34 loads one clock ahead of the latch, and frame 10 shows the map
+       of frame 8, which has a scene cut only with that height.
    * - ``geometry``
      - An odd height that the block rounds down, a minimum level of 0, surplus clocks
        after frame 1, frame 2 cut short after 1000 clocks, and the enable bit clear in
@@ -501,6 +568,11 @@ followed, and its front and back word counts.
      - A map of nine columns and five rows with steep vertical slopes in dark levels, then
        after idle a three-column map that rises, falls for a hold of four frames with full
        attack and release and no scene cut, rises and falls again, with four overrun frames.
+
+For ``overrun`` the generator also checks that frame 5 takes no scene cut with its own
+settings, takes one with either value that frame 6 loads, and that such a cut would change
+the output of frame 7. It checks too that frame 8 takes a scene cut only with the height
+that frame 9 loads, and that frame 10 shows it.
 
 The expected outputs assume that a display-off cycle writes ``CONTROL`` as last written
 with bit 2 set, then as last written, each followed by ``UPDATE``, and that every vector

@@ -5,6 +5,12 @@ FIELD_WORDS = 510
 FIELD_MARKER = 0x8000
 REGIONS_PER_ROW = 30
 
+# The passes' settings are latched at the end of pooling, 13 clocks after the input register
+# takes a frame's last valid clock. An overrun frame start that follows that clock by this many
+# idle input clocks or more loads its update after the latch, so the passes keep the old
+# settings. One that comes sooner loads ahead of the latch, and the passes take the new ones.
+LATCH_GAP = 13
+
 DECODE_START = [0, 4, 8, 16, 32, 64] + [128 + 64 * (s - 6) for s in range(6, 12)] \
     + [512 + 128 * (s - 12) for s in range(12, 16)] + [1024]
 DECODE_SHIFT = [2, 2, 3, 4, 5, 6] + [6] * 6 + [7] * 4
@@ -187,6 +193,7 @@ class LdeModel:
         self.lanes = lanes
         self.regs = reset_registers()
         self.settings = Settings(self.regs)
+        self.pass_settings = self.settings
         self.update_pending = False
         self.write_rejected = False
         self.idle = False
@@ -204,6 +211,7 @@ class LdeModel:
         self.blurred = None
         self.line_words = None
         self.line_geometry = None
+        self.waiting_passes = None
 
         self.vector_memory = [0] * FIELD_WORDS
         self.vector_address = None
@@ -308,7 +316,7 @@ class LdeModel:
         return blocks, int(level.sum())
 
     def temporal_filter(self, pooled, scene_cut, dy, dx):
-        s = self.settings
+        s = self.pass_settings
         rows, width = pooled.shape
         if scene_cut:
             return pooled.copy(), np.zeros_like(pooled)
@@ -328,7 +336,7 @@ class LdeModel:
         return level, hold
 
     def blur(self, source, axis):
-        c = self.settings.blur
+        c = self.pass_settings.blur
         size = source.shape[axis]
         total = np.zeros_like(source)
         for k in range(-4, 5):
@@ -337,7 +345,7 @@ class LdeModel:
         return np.minimum(FULL_LEVEL, (total + 128) >> 8)
 
     def fill_line_words(self):
-        s = self.settings
+        s = self.pass_settings
         rows = s.block_rows
         floor_level = s.min_level
         words = []
@@ -362,8 +370,8 @@ class LdeModel:
         self.line_geometry = s.line_geometry()
 
     def run_passes(self, pooled, frame_sum):
-        s = self.settings
-        geometry = (s.width, s.height)
+        s = self.pass_settings
+        geometry = (s.width, s.block_rows)
         threshold = s.cut_threshold * 32 * s.width * s.height
         forced = not self.map_valid
         if self.map_valid and self.map_geometry != geometry:
@@ -406,11 +414,23 @@ class LdeModel:
 
     # one input frame
 
-    def frame(self, clocks, kind=0, vector_words=()):
-        # clocks holds the codes of every valid clock of the frame, surplus clocks included
+    def latch_passes(self):
+        if self.waiting_passes is None:
+            return
+        pooled, frame_sum, entry = self.waiting_passes
+        self.waiting_passes = None
+        self.pass_settings = self.settings
+        scene_cut, forced, used = self.run_passes(pooled, frame_sum)
+        entry.update(sum=frame_sum, scene_cut=scene_cut, forced_cut=forced,
+                     vectors_used=used, pooled=pooled, filtered=self.filtered,
+                     blurred=self.blurred)
+
+    def frame(self, clocks, kind=0, vector_words=(), gap=None, early_load=False):
+        # clocks holds the codes of every valid clock of the frame, surplus clocks included, and
+        # with early_load the passes wait for latch_passes, so that the next frame's load comes first
         clocks = np.asarray(clocks, dtype=np.int64)
-        if kind == 1 and self.update_pending:
-            raise ModelError('update pending at an overrun frame start')
+        if kind == 1 and self.update_pending and (gap is None or gap < LATCH_GAP):
+            raise ModelError('an overrun frame start ahead of the pass latch must load before latch_passes')
         if self.update_pending:
             self.load_shadows()
         self.idle = False
@@ -471,11 +491,10 @@ class LdeModel:
         else:
             full = lin.reshape(s.height, 32 * s.width, 3)
             pooled, frame_sum = self.pool(full)
-            scene_cut, forced, used = self.run_passes(pooled, frame_sum)
             self.next_safe = False
-            entry.update(sum=frame_sum, scene_cut=scene_cut, forced_cut=forced,
-                         vectors_used=used, pooled=pooled, filtered=self.filtered,
-                         blurred=self.blurred)
+            self.waiting_passes = (pooled, frame_sum, entry)
+            if not early_load:
+                self.latch_passes()
         entry['front_level'] = front_level
         entry['back_level'] = back_level
         self.log.append(entry)
@@ -486,6 +505,7 @@ def run_case(lanes, frames):
     model = LdeModel(lanes)
     fronts = []
     backs = []
+    early = False
     for number, spec in enumerate(frames):
         kind = spec.get('kind', 0)
         if kind in (2, 3):
@@ -494,9 +514,20 @@ def run_case(lanes, frames):
             model.enter_idle(display_off=(kind == 3))
         if kind == 3 and spec.get('writes'):
             raise ModelError('ring writes beside a display-off cycle are not modelled')
-        for address, data in spec.get('writes', ()):
-            model.write(address, data)
-        front, back, _ = model.frame(spec['clocks'], kind, spec.get('vectors', ()))
+        if not early:
+            for address, data in spec.get('writes', ()):
+                model.write(address, data)
+
+        # an overrun frame start ahead of the pass latch loads its update before the passes
+        following = frames[number + 1] if number + 1 < len(frames) else {}
+        early = following.get('kind', 0) == 1 and following.get('gap', LATCH_GAP) < LATCH_GAP
+        front, back, _ = model.frame(spec['clocks'], kind, spec.get('vectors', ()), spec.get('gap'), early)
+        if early:
+            for address, data in following.get('writes', ()):
+                model.write(address, data)
+            if model.update_pending:
+                model.load_shadows()
+            model.latch_passes()
         fronts.extend(front)
         backs.extend(back)
     return model, fronts, backs
