@@ -135,6 +135,19 @@ check-insertion: $(BUILD)/final.def
 	  $(PNR_RUN) -no_init tests/check_insertion.tcl > $(BUILD)/check_insertion.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(BUILD)/check_insertion.log; exit $$status
 
+# free sinks on the clock leaves, kept for the registers that a functional ECO adds; RESERVE_BASE names the
+# layout before an ECO to report what it used
+RESERVE_DEF ?= $(BUILD)/final.def
+RESERVE ?= 1
+RESERVE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,512x64 512x16 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
+.PHONY: check-reserve
+check-reserve: $(BUILD)/final.def
+	python3 tests/check_clock_reserve.py --def $(RESERVE_DEF) $(foreach lib,$(RESERVE_LIBERTY),--liberty $(lib)) \
+	  --clock core_clk --clock ring_clk --unit regfile=u_regfile. --unit shadow=u_shadow. --unit filter=u_map.u_filter. \
+	  --reserve $(RESERVE) $(if $(RESERVE_BASE),--base $(RESERVE_BASE)) > $(RESERVE_DEF:.def=_reserve.txt); \
+	  status=$$?; grep -v "^  branch" $(RESERVE_DEF:.def=_reserve.txt); exit $$status
+
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/lde.toml
 
@@ -142,7 +155,7 @@ signoff-run: $(BUILD)/final.gds
 # checks on each layout; any failure fails the target, after every check has run
 # four cores, since two runs of this size at once exceed the machine's memory
 SIGNOFF_FLAGS ?= --release -j 4
-OWN_CHECKS := check-insertion check-floorplan scan-shift four-state power equivalence
+OWN_CHECKS := check-insertion check-reserve check-floorplan scan-shift four-state power equivalence
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \

@@ -233,6 +233,15 @@ writer could take two ways.
      - medium
      - Adjacent blocks in one pass take and refuse fast attack.
      - ``fast_attack`` frames 2 to 4
+   * - E7
+     - The base's clock tree clustered eight sinks to a leaf, Liberty's fanout limit, so its
+       112 ring-clock leaves kept 9 free sinks. The ECO adds 12 ring-domain registers, and
+       three leaves of run 020's ECO layout drove 9 sinks.
+     - serious
+     - The specification reserves one free sink on every clock leaf, and the base's tree
+       clusters seven sinks to a leaf.
+     - ``make check-reserve`` on the base (fails on run 017's layout), ``make
+       eco-check-reserve`` and the ``lde-eco`` electrical check
    * - A1
      - A write of 1 to ``STATUS`` bit 1 during a hold can be read as clearing the bit or as
        a rejected write, and a base-revision write to 0x0025 during a hold as ignored or

@@ -345,6 +345,12 @@ In mode ``func`` both clocks run at their rates and ``scan_en`` is 0. In mode ``
 both clocks run at 25 MHz, ``scan_en`` is 1, clock gates pass the clock through their test
 enable and the internal resets are held inactive.
 
+Every leaf net of each clock tree must keep at least one free sink under Liberty's fanout
+limit (8 for the kit's cells). This holds for ``core_clk`` and ``ring_clk``, for the
+branches of the inferred clock gates and for the branches below the root gate and the
+shadow gate, so a clock with ``L`` leaves has at least ``L`` free sinks. The reserve lets a
+functional ECO join its new registers to existing leaves without a new clock buffer.
+
 Crossings
 ---------
 

@@ -130,7 +130,7 @@ eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/lde_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j 4 --out build/signoff/eco_bench
 
 # the project's own checks on the ECO layout
-ECO_CHECKS := eco-check-insertion eco-check-floorplan eco-scan-shift eco-four-state eco-power eco-equivalence
+ECO_CHECKS := eco-check-insertion eco-check-reserve eco-check-floorplan eco-scan-shift eco-four-state eco-power eco-equivalence
 .PHONY: $(ECO_CHECKS)
 
 eco-checks:
@@ -142,6 +142,10 @@ eco-checks:
 
 eco-check-insertion: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory check-insertion DESIGN_DEF=$(ECO_BUILD)/final.def
+
+# the ECO spends the base's reserve, so only the fanout limit holds here
+eco-check-reserve: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory check-reserve RESERVE_DEF=$(ECO_BUILD)/final.def RESERVE=0 RESERVE_BASE=$(BUILD)/final.def
 
 eco-check-floorplan: $(ECO_BUILD)/final.def
 	python3 tests/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan $(BUILD)/floorplan.def

@@ -47,7 +47,9 @@ export REMOVE_ABC_BUFFERS = 1
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
+# a leaf drives one sink fewer than Liberty's fanout limit of 8, so that a functional ECO can
+# join its new registers to existing leaves
+export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 800
 export CTS_MAX_SKEW = 0.2
 export CTS_MAX_SLEW = 0.2
