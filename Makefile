@@ -27,9 +27,10 @@ CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl f
   $(FLOW_SDC) $(FUNC_SDC)
 GRT_INPUTS := $(BUILD)/cts.odb flow/config.mk flow/layers.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/grt.odb flow/config.mk flow/detail_route.tcl
-FINAL_INPUTS := $(BUILD)/route.odb flow/config.mk
+ROUTE_ECO_INPUTS := $(BUILD)/route.odb flow/route_eco.tcl flow/extract.tcl flow/layers.tcl flow/global_route.tcl
+FINAL_INPUTS := $(BUILD)/route_eco.odb flow/config.mk
 
-.PHONY: synth floorplan place cts grt route final gds picture check-floorplan check-route check-insertion early \
+.PHONY: synth floorplan place cts grt route route-eco final gds picture check-floorplan check-route check-insertion early \
   signoff-run signoff FORCE
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
@@ -37,6 +38,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+route-eco: $(BUILD)/route_eco.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 picture: $(PICTURE) $(ROUTED_PICTURE)
@@ -70,6 +72,9 @@ $(STAMPS)/grt.sha: $(GRT_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/route_eco.sha: $(ROUTE_ECO_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
@@ -114,7 +119,16 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha
 	cp $(REPORTS)/5_route_drc.rpt $(BUILD)/route_drc.rpt
 	cp $(RESULTS)/5_route.odb $@
 
+# the last setup misses, mended on the routed database; the finish reads the result in place of the route's
+$(BUILD)/route_eco.odb: $(STAMPS)/route_eco.sha
+	cp $(BUILD)/route_drc.rpt $(BUILD)/route_eco_drc.rpt
+	ODB=$(BUILD)/route.odb SDC=$(RESULTS)/5_route.sdc OUT_ODB=$@ DRC_REPORT=$(abspath $(BUILD))/route_eco_drc.rpt \
+	  PROJECT_FLOW=$(abspath flow) WORK=$(abspath $(BUILD)) $(PNR_RUN) flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 || \
+	  { tail -20 $(BUILD)/route_eco.log; exit 1; }
+	grep -E "^route ECO|^worst slack" $(BUILD)/route_eco.log
+
 $(BUILD)/final.def: $(STAMPS)/final.sha
+	cp $(BUILD)/route_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.def $@
@@ -125,7 +139,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	cp $(RESULTS)/6_final.gds $@
 
 check-route: $(BUILD)/final.def
-	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/route_drc.rpt --out $(BUILD) \
+	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/route_eco_drc.rpt --out $(BUILD) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --openroad $(PNR_EXE)
 
 # the base layout unless DESIGN_DEF names another, with the parasitics beside it

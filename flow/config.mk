@@ -46,7 +46,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # clock tree and repair
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.1
+# the sign-off times the slow corner with 12% more wire capacitance than the flow's estimates, which cost the
+# long lane product paths up to 0.3 ns, so repairs after the clock tree keep that much in hand
+export SETUP_SLACK_MARGIN = 0.3
 # a leaf drives one sink fewer than Liberty's fanout limit of 8, so that a functional ECO can
 # join its new registers to existing leaves
 export CTS_CLUSTER_SIZE = 7
