@@ -64,6 +64,15 @@ leaves free. The SRAMs' supplies are joined inside the block by Metal5 straps. T
 static drop inside the block stays far below its share of the 3% limit at the sign-off
 workload, so most of that limit remains for the top level's grid.
 
+Fill and density
+----------------
+
+The block's GDS carries no metal fill and no fill keep-out. It has no shapes on the kit's
+filler or nofill datatypes of any layer, and neither have the SRAM macros as the kit
+delivers them. The kit's density rules were not run on the block, on either revision. The
+chip's fill and its density check are expected to cover the block's area, the SRAMs
+included, and the block asks for no keep-out of its own.
+
 Modes
 -----
 
@@ -116,9 +125,8 @@ Software that never writes ``FAST_THRESHOLD`` sees no difference between the rev
 except the readback of 0x0025 and 0x0026.
 
 The fast-attack revision's 37 new registers are new sinks of the unchanged clock tree.
-Three of its 12 ring-domain registers sit on ring-clock leaves that were already full, so
-those three leaves drive 9 sinks against Liberty's fanout limit of 8 (run 020); the
-revision is not signed off while that stands.
+Each joins an existing leaf of its own clock, on the free sink that the base's tree keeps
+on every leaf, so no leaf of either revision drives more than Liberty's fanout limit of 8.
 
 .. list-table:: Standard-cell power at the typical corner, 128 MHz
    :header-rows: 1

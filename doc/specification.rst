@@ -452,7 +452,10 @@ so the frame's first pixel is decoded with the new tables. Each gamma stage keep
 copy of its table, loaded when the frame's first pixel reaches it, so pixels of the
 previous frame that are still in the lanes keep the previous frame's gamma tables even
 when the next frame starts right behind them. The passes take their settings when pooling
-of the frame completes, and the vertical interpolator uses the settings in force.
+of the frame completes, 13 clocks after its last valid input clock, and the vertical
+interpolator uses the settings in force. An update loaded at a frame start 12 clocks or
+fewer after the previous frame's last valid input clock therefore reaches that frame's
+passes, and one loaded 13 clocks or more after it does not.
 ``WIDTH``, ``HEIGHT`` and ``MIN_LEVEL`` are therefore meant to change only while the
 display is off, the block is idle, or the enable bit is clear. A change while video is
 shown gives one frame whose back levels mix the settings of two frames, and the reference
