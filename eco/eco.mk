@@ -91,7 +91,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
 
 # hand-off views of the ECO layout, made as the base's are
 ECO_VIEWS := $(ECO_BUILD)/views
-eco-views: $(ECO_VIEWS)/lde.gds $(ECO_VIEWS)/lde.v $(ECO_VIEWS)/lde.spef $(ECO_VIEWS)/lde.sdc $(ECO_VIEWS)/lde_shift.sdc $(ECO_VIEWS)/lde.lef \
+eco-views: $(ECO_VIEWS)/lde.gds $(ECO_VIEWS)/lde.v $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/lde_$(corner).spef) $(ECO_VIEWS)/lde.sdc $(ECO_VIEWS)/lde_shift.sdc $(ECO_VIEWS)/lde.lef \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/lde_$(corner).lib)
 
 $(ECO_VIEWS)/lde.gds: $(ECO_BUILD)/final.gds
@@ -102,9 +102,10 @@ $(ECO_VIEWS)/lde.v: $(ECO_BUILD)/final.def
 	mkdir -p $(ECO_VIEWS)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-$(ECO_VIEWS)/lde.spef: $(ECO_BUILD)/final.def
+$(ECO_VIEWS)/lde_%.spef: $(ECO_BUILD)/final.def flow/view_spef.tcl
 	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_BUILD)/final.spef $@
+	DEF=$(ECO_BUILD)/final.def SPEF=$@ VIEW_CORNER=$* CAPACITANCE=$(VIEW_CAPACITANCE_$*) openroad -exit -no_init \
+	  flow/view_spef.tcl > $(ECO_VIEWS)/lde_$*_spef.log 2>&1 || { tail -20 $(ECO_VIEWS)/lde_$*_spef.log; exit 1; }
 
 $(ECO_VIEWS)/lde.sdc: $(FUNC_SDC)
 	mkdir -p $(ECO_VIEWS)
@@ -118,8 +119,8 @@ $(ECO_VIEWS)/views.sdc: $(FUNC_SDC)
 	mkdir -p $(ECO_VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(ECO_VIEWS)/lde_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/views.sdc flow/views.tcl
-	VIEW_CORNER=$* ODB=$(ECO_BUILD)/final.odb SPEF=$(ECO_BUILD)/final.spef VIEW_SDC=$(ECO_VIEWS)/views.sdc \
+$(ECO_VIEWS)/lde_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/lde_%.spef $(ECO_VIEWS)/views.sdc flow/views.tcl
+	VIEW_CORNER=$* ODB=$(ECO_BUILD)/final.odb SPEF=$(ECO_VIEWS)/lde_$*.spef VIEW_SDC=$(ECO_VIEWS)/views.sdc \
 	  VIEW_LIB=$@ VIEW_LEF=$(ECO_VIEWS)/lde.lef $(PNR_RUN) flow/views.tcl > $(ECO_VIEWS)/lde_$*.log 2>&1 \
 	  || { tail -20 $(ECO_VIEWS)/lde_$*.log; exit 1; }
 

@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
 .PHONY: views
-views: $(VIEWS)/lde.gds $(VIEWS)/lde.v $(VIEWS)/lde.spef $(VIEWS)/lde.sdc $(VIEWS)/lde_shift.sdc $(VIEWS)/lde.lef \
+views: $(VIEWS)/lde.gds $(VIEWS)/lde.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lde_$(corner).spef) $(VIEWS)/lde.sdc $(VIEWS)/lde_shift.sdc $(VIEWS)/lde.lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lde_$(corner).lib)
 
 $(VIEWS)/lde.gds: $(BUILD)/final.gds
@@ -15,9 +15,14 @@ $(VIEWS)/lde.v: $(BUILD)/final.def
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.v $@
 
-$(VIEWS)/lde.spef: $(BUILD)/final.def
+# wires of each corner as the sign-off takes them, extracted by OpenROAD with the kit's rules
+VIEW_CAPACITANCE_slow := 1.12
+VIEW_CAPACITANCE_typ := 1.0
+VIEW_CAPACITANCE_fast := 0.88
+$(VIEWS)/lde_%.spef: $(BUILD)/final.def flow/view_spef.tcl
 	mkdir -p $(VIEWS)
-	cp $(BUILD)/final.spef $@
+	DEF=$(BUILD)/final.def SPEF=$@ VIEW_CORNER=$* CAPACITANCE=$(VIEW_CAPACITANCE_$*) openroad -exit -no_init \
+	  flow/view_spef.tcl > $(VIEWS)/lde_$*_spef.log 2>&1 || { tail -20 $(VIEWS)/lde_$*_spef.log; exit 1; }
 
 $(VIEWS)/lde.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS)
@@ -32,8 +37,8 @@ $(VIEWS)/views.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/lde_%.lib: $(BUILD)/final.def $(VIEWS)/views.sdc flow/views.tcl
-	VIEW_CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef VIEW_SDC=$(VIEWS)/views.sdc \
+$(VIEWS)/lde_%.lib: $(BUILD)/final.def $(VIEWS)/lde_%.spef $(VIEWS)/views.sdc flow/views.tcl
+	VIEW_CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(VIEWS)/lde_$*.spef VIEW_SDC=$(VIEWS)/views.sdc \
 	  VIEW_LIB=$@ VIEW_LEF=$(VIEWS)/lde.lef $(PNR_RUN) flow/views.tcl > $(VIEWS)/lde_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/lde_$*.log; exit 1; }
 
