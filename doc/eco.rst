@@ -59,9 +59,10 @@ No tool computes a functional patch, so the ECO stage derives it from the ECO RT
    whole fan-in cone is copied, stopping at taken nets, registers and ports. New
    registers get their cones copied the same way.
 5. Gates of the base that no longer drive anything are removed.
-6. Loads are counted against Liberty's fanout limit of 8, with the loads that
-   ``eco/readback.tcl`` adds reserved: a new register joins a clock leaf with room, a
-   taken base net is chosen among equal ones with room, and a new net over the limit
+6. Loads are counted against each driver's fanout limit in Liberty (8 for the kit's
+   cells), with the loads that ``eco/readback.tcl`` adds reserved: a new register joins
+   a clock leaf with room that no other new register has joined, a taken base net is
+   chosen among equal ones with room, and a new net over the limit
    drives its loads through buffers. Where that buffer would be the ninth load of a full
    base net, base loads move onto the buffer as well, scan inputs first. Clock leaves are
    never buffered.
@@ -78,17 +79,18 @@ addresses, so ``eco/readback.tcl`` instead ORs the threshold's bits into the rin
 data register after the multiplexer, with 33 cells written by hand, and the patch leaves
 that register alone.
 
-The ring clock's frozen tree has 112 leaves with 9 free sinks under the fanout limit, and
-the ECO adds 12 ring-domain registers (the threshold register). Three of them therefore
-join a full leaf, whose fanout becomes 9 against Liberty's limit of 8. The requirements
-freeze the tree and put new flops on existing leaves, so no patch can keep both; the
-sign-off lists it as open.
+The base's tree keeps one free sink on every clock leaf, so each new register takes a
+leaf of its own and no leaf goes over the fanout limit. ``make eco-check-reserve`` counts
+the sinks that the ECO used. A base tree with eight sinks to a leaf left the ring clock 9
+free sinks for the ECO's 12 ring-domain registers (run 020), and three shadow registers on
+one leaf took its slew over the sign-off's limit (run 022).
 
 Layout
 ------
 
-A new flip-flop joins the clock leaf net of the base register that it resembles most
-(``cut_threshold`` for ``fast_threshold``, ``pass_threshold`` for ``pass_fast_threshold``),
+A new flip-flop joins the clock leaf net of the base register that it resembles most among
+those whose leaf no other new register has joined (``cut_threshold`` for
+``fast_threshold``, ``pass_threshold`` for ``pass_fast_threshold``),
 starts at that register's place, and is stitched into the same scan chain right after
 it. Other new cells start at the mean place of the cells that they connect to. Fillers
 in a 50 um square around each new cell are removed, the new cells are legalized with every base

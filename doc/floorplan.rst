@@ -99,6 +99,54 @@ because ``VDD!`` covers only the lowest 38.8 um of each pin column. TopMetal1 st
 2.2 um at a pitch of 75.6 um run north to south and are the block's supply pins. Nothing
 is drawn on TopMetal2. Signals route on Metal1 to Metal5.
 
+Clock tree
+----------
+
+Each clock's tree is built after placement from its pin. ``core_clk`` reaches the datapath's
+root gate and the shadow gate first, which ``flow/cts.tcl`` places beside the pin, and
+each clock gate starts a branch of its own. Sinks are clustered seven to a leaf
+(``CTS_CLUSTER_SIZE`` in ``flow/config.mk``), one fewer than Liberty's fanout limit of 8.
+Every leaf therefore keeps the free sink that the specification reserves, so that the
+registers of a functional ECO can join existing leaves of their own clock. ``make
+check-reserve`` counts leaves, sinks and free sinks on the routed layout and fails on a
+leaf without a free sink.
+
+The reserve costs about 15% more leaf buffers and 0.09 ns of insertion delay on
+``core_clk``, and 1.1 mW of clock power at full load.
+
+.. list-table:: Clock tree, slow corner, before and after the reserve
+   :header-rows: 1
+
+   * - Figure
+     - Eight sinks a leaf (run 017)
+     - Seven sinks a leaf (run 022)
+   * - ``core_clk`` leaf buffers, all buffers
+     - 1,805, 2,166
+     - 2,071, 2,452
+   * - ``ring_clk`` leaf buffers, all buffers
+     - 112, 140
+     - 127, 161
+   * - ``core_clk`` latency and skew, tree builder
+     - 1.666 to 1.839 ns, 173 ps
+     - 1.751 to 1.922 ns, 171 ps
+   * - ``ring_clk`` latency and skew, tree builder
+     - 1.333 to 1.353 ns, 21 ps
+     - 1.240 to 1.263 ns, 23 ps
+   * - Worst insertion delay, routed, ``core_clk`` / ``ring_clk``
+     - 1.780 / 1.343 ns
+     - 1.869 / 1.243 ns
+   * - Free sinks, ``core_clk`` / ``ring_clk``
+     - 432 / 9, 1,643 full leaves
+     - 2,552 / 129, none full
+   * - Clock power, typical corner, full load / no input
+     - 23.1 / 0.70 mW
+     - 24.2 / 0.77 mW
+
+The repairs after the tree keep 0.3 ns of setup in hand (``SETUP_SLACK_MARGIN``), because
+the sign-off times the slow corner with 12% more wire capacitance than the flow's own
+estimates. A last stage on the routed database (``flow/route_eco.tcl``) extracts the wires
+as the sign-off does and buffers the slowest long wire of any path still under 0.03 ns.
+
 Scan
 ----
 

@@ -153,8 +153,11 @@ and is an estimate.
 Views
 -----
 
-``make views`` writes the base revision's GDS, netlist, SPEF, SDC, abstract LEF and
-Liberty for the slow, typical and fast corners to ``build/lde/views/``, and ``make
-eco-views`` writes the same set for the fast-attack revision to ``build/eco/views/``. Each
-Liberty view is written in a session with only its corner loaded. Figures that rest on the SRAMs' behavioral models, such as their share of
+``make views`` writes the base revision's GDS, netlist, SDC of each mode, abstract LEF,
+and SPEF and Liberty for the slow, typical and fast corners to ``build/lde/views/``, and
+``make eco-views`` writes the same set for the fast-attack revision to
+``build/eco/views/``. The SPEF views are extracted with the kit's rules, with 12% more
+wire capacitance at the slow corner and 12% less at the fast one, as the sign-off takes
+them. Each Liberty view is written in a session with only its corner loaded, from the
+SPEF of that corner. Figures that rest on the SRAMs' behavioral models, such as their share of
 power, are estimates.
