@@ -42,4 +42,5 @@ foreach clock {core_clk ring_clk} {
 
 read_vcd -scope $::env(SCOPE) $::env(VCD)
 report_activity_annotation
-report_power
+# the default three digits round full load to whole milliwatts
+report_power -digits 6
