@@ -101,9 +101,9 @@ specification limits the disturbance to 300 cells added or moved.
 The picture shows where the ECO's cells landed on the ECO layout (red), on the density of
 the standard cells (grey) between the SRAMs (blue); ``make eco-picture`` draws it with
 ``eco/picture.py``. Most of them sit between the filter's pass registers and the register
-file, above the two middle SRAMs. The legalizer moved 13 cells more than 12 rows from their
-start places, the farthest ``u_map.pass_fast_threshold[7]`` by 413 um, since no nearer
-place was free (run 020); the slack check passes with them there.
+file, above the two middle SRAMs. The legalizer moved one cell more than 12 rows from its
+start place, ``eco_17`` by 47 um, since no nearer place was free (run 023); the slack check
+passes with it there.
 
 .. image:: eco_placed.png
    :alt: ECO cells on the placement of the ECO layout

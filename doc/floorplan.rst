@@ -7,7 +7,7 @@ pixel lanes in the band between them.
 .. image:: layout_placed.png
    :alt: Placed layout of lde, with the SRAMs in green and the cells in grey
 
-The picture is drawn by ``make picture`` from the placement of run 017. Pixels enter on the west edge and leave on the east
+The picture is drawn by ``make picture`` from the placement of run 023. Pixels enter on the west edge and leave on the east
 edge, so the lanes run west to east. The scripts are ``flow/floorplan.tcl`` (macros, keep-outs
 and pins), ``flow/pdn.tcl`` (power grid), ``flow/scan.tcl`` (scan) and the hooks that
 ``flow/config.mk`` names.
@@ -111,15 +111,20 @@ registers of a functional ECO can join existing leaves of their own clock. ``mak
 check-reserve`` counts leaves, sinks and free sinks on the routed layout and fails on a
 leaf without a free sink.
 
-The reserve costs about 15% more leaf buffers and 0.09 ns of insertion delay on
-``core_clk``, and 1.1 mW of clock power at full load.
+After the tree is built, ``flow/post_cts.tcl`` gives every leaf whose sinks see more than
+175 ps at the slow corner the next larger buffer (581 leaves), so that a leaf keeps room
+in slew as well for the register that an ECO adds to it. The sign-off holds clock pins to
+150 ps at the typical corner, about 0.77 of the slow corner's slew.
 
-.. list-table:: Clock tree, slow corner, before and after the reserve
+The reserve and the stronger leaves cost 15% more leaf buffers, 0.09 ns of insertion delay
+and 0.09 ns of skew on ``core_clk``, and 1.5 mW of clock power at full load.
+
+.. list-table:: Clock tree before and after the reserve
    :header-rows: 1
 
    * - Figure
      - Eight sinks a leaf (run 017)
-     - Seven sinks a leaf (run 022)
+     - Seven sinks a leaf (run 023)
    * - ``core_clk`` leaf buffers, all buffers
      - 1,805, 2,166
      - 2,071, 2,452
@@ -134,13 +139,19 @@ The reserve costs about 15% more leaf buffers and 0.09 ns of insertion delay on
      - 1.240 to 1.263 ns, 23 ps
    * - Worst insertion delay, routed, ``core_clk`` / ``ring_clk``
      - 1.780 / 1.343 ns
-     - 1.869 / 1.243 ns
+     - 1.871 / 1.251 ns
+   * - Worst clock-pin slew, typical corner (sign-off)
+     - 126.2 ps
+     - 116.9 ps
+   * - Clock skew, port register skew, slow corner (sign-off)
+     - 0.193, 0.106 ns
+     - 0.279, 0.123 ns
    * - Free sinks, ``core_clk`` / ``ring_clk``
      - 432 / 9, 1,643 full leaves
      - 2,552 / 129, none full
    * - Clock power, typical corner, full load / no input
-     - 23.1 / 0.70 mW
-     - 24.2 / 0.77 mW
+     - 23.14 / 0.698 mW
+     - 24.69 / 0.763 mW
 
 The repairs after the tree keep 0.3 ns of setup in hand (``SETUP_SLACK_MARGIN``), because
 the sign-off times the slow corner with 12% more wire capacitance than the flow's own

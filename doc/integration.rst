@@ -128,26 +128,28 @@ The fast-attack revision's 37 new registers are new sinks of the unchanged clock
 Each joins an existing leaf of its own clock, on the free sink that the base's tree keeps
 on every leaf, so no leaf of either revision drives more than Liberty's fanout limit of 8.
 
-.. list-table:: Standard-cell power at the typical corner, 128 MHz
+.. list-table:: Power at the typical corner, 128 MHz, release layouts of run 023
    :header-rows: 1
 
    * - Revision
-     - Full load
-     - No input
-     - Display off
-     - Run
+     - Full load, cells
+     - No input, cells
+     - Display off, cells
+     - SRAMs at full load (estimate)
    * - Base
-     - 104.9 mW
-     - 1.44%
-     - 1.68%
-     - 017
+     - 106.98 mW
+     - 1.579 mW (1.48%)
+     - 1.829 mW (1.71%)
+     - 1.14 mW
    * - Fast attack
-     - 104.9 mW
-     - 1.45%
-     - 1.69%
-     - 020
+     - 107.05 mW
+     - 1.590 mW (1.49%)
+     - 1.839 mW (1.72%)
+     - 1.14 mW
 
-The SRAMs' share of these figures rests on their Liberty tables and behavioral models
+The idle limit is 15% of full load. These figures come from the own power check at six
+digits on the release layouts (the same final DEFs as run 023); run 023 itself printed them
+at three. The SRAMs' share rests on their Liberty tables and behavioral models
 and is an estimate.
 
 Views
