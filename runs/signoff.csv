@@ -21,7 +21,7 @@ lde-eco,cell_area_um2,1.87791e+06
 lde-eco,core_area_um2,5.68887e+06
 lde-eco,die_area_um2,5.79538e+06
 lde-eco,die_aspect,1.5
-lde-eco,eco_cells_added_or_moved,278
+lde-eco,eco_cells_added_or_moved,285
 lde-eco,eco_cells_removed,52
 lde-eco,eco_cells_resized,0
 lde-eco,excepted_endpoints,4120

@@ -4,7 +4,7 @@
 splits each 3840x2160 input frame into a color image for the front panel and a 1920x1080
 monochrome image for the back panel, whose level is a blurred, temporally filtered map of
 the local peaks of the previous frame. It is one flat block in IHP SG13G2 at 128 MHz,
-with four pixel lanes, about 116,000 placed standard cells and 15 single-port SRAMs. It
+with four pixel lanes, about 117,000 placed standard cells and 15 single-port SRAMs. It
 ships in two revisions: the base revision, and the fast-attack revision, which adds fast
 attack to the temporal filter as a functional ECO on the base's routed database.
 
@@ -147,14 +147,15 @@ link to a scratch folder.
 
 | Command | Result |
 |---|---|
-| `make synth floorplan place cts route final gds` | Each stage's database and DEF of the base revision in `build/lde/` |
+| `make synth floorplan place cts grt route route-eco final gds` | Each stage's database and DEF of the base revision in `build/lde/`; `route-eco` mends the last setup misses on the routed database |
 | `make eco-source eco-gds` | The ECO sources in `build/eco/src/`, and the ECO layout from the base's final database in `build/eco/` |
-| `make views`, `make eco-views` | GDS, netlist, SPEF, SDC, abstract LEF and Liberty per corner of each revision |
+| `make views`, `make eco-views` | GDS, netlist, SDC per mode, abstract LEF, and SPEF and Liberty per corner of each revision |
 | `make picture`, `make eco-picture` | `doc/layout_placed.png` and `doc/layout_routed.png`; `doc/eco_placed.png`, the ECO's cells on the ECO layout |
 | `make model-check` | Reference tables against gamma 2.2 and the front and back product |
 | `make bench`, `make eco-bench` | Lock, design and bench checks of the sign-off command, for each revision |
+| `make check-insertion check-reserve check-floorplan` | Layout checks of the base: insertion delay, free sinks on every clock leaf, floorplan and scan targets |
 | `make scan-shift four-state power equivalence` | Netlist checks of the base: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
-| `make eco-checks` | The same checks, insertion delay and the floorplan check on the ECO layout |
+| `make eco-checks` | The same checks on the ECO layout, with the clock leaves held to the fanout limit and the sinks that the ECO used |
 | `make signoff` | Both revisions from the checkout to GDS, the sign-off command with the release bars on each, and every own check (`make signoff-base`, `make signoff-eco` for one) |
 | `make ci` | The test command: everything CI runs |
 
