@@ -21,3 +21,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 020,91be718,eco,0.095,0.000,0.070,,,,,"ECO from the proved patch (278 cells added, 0 moved, 52 removed): sign-off with --record: 27 passed and lvs PASS; electrical open (3 ring-clock leaves at 9 sinks); own checks pass; equivalence proved"
 021,7a04097,drc,,,,,0,,,the kit's extra DRC rules on the base layout (GDS of run 013): all six decks 0 markers; PASS drc in 14942 s
 022,8a71af6,route,0.116,0.000,0.058,,,,,"seven sinks a clock leaf; base layout of ce1911e: slack, electrical and clocks pass (--only); ECO layout of 8a71af6: frozen, electrical, slack and clocks pass (setup +0.087 ns); run 017 fails the new reserve check"
+023,8a71af6,signoff,0.086,0.000,0.054,,0,1883013,117106,make signoff from a clean checkout: base SIGNOFF PASS with the release bars (lock compared afterwards: PASS); ECO 30 passed and record failed (285 cells against 278 recorded from run 020); every own check of both passes

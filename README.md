@@ -12,76 +12,73 @@ attack to the temporal filter as a functional ECO on the base's routed database.
 
 ## Status
 
-Closed: the base revision is signed off with the release bars. `make signoff-base` from a
-clean checkout of commit `645042a`, with `build/` empty, rebuilt every stage to GDS, ran
-`signoff run signoff/lde.toml --release` to SIGNOFF PASS, and every own check passed on
-that layout (run 017). Its layout equals run 013's exactly (the same final DEF), and its
-sign-off figures equal run 013's record. The RTL is frozen at commit `eff6a97`. The kit's
-extra DRC rules found 0 markers in all six decks on the same layout (run 021, on the GDS of
-layout commit `7a04097`, whose final DEF equals run 017's).
+Closed: the base revision is signed off with the release bars on the new clock tree, whose
+every leaf keeps one free sink for a functional ECO. One `make signoff` from a clean clone
+of commit `8a71af6`, with `build/` empty, built both revisions from the RTL to GDS, ran
+`signoff run --release` on each and every own check on each layout (run 023). The base
+ended in SIGNOFF PASS. The RTL is frozen at commit `eff6a97`.
 
-Open: the fast-attack revision is built, proved equal to its RTL and recorded, but not
-signed off. On its layout of commit `91be718` (run 020) the sign-off with `--record`
-passes 27 checks (all but DRC and LVS), DRC and LVS pass in runs of their own, and
-`electrical` stays open: three ring-clock leaves drive 9 sinks
-against Liberty's fanout limit of 8. The ring clock's frozen tree has 9 free sinks and the
-ECO adds 12 ring-domain registers, which the requirements put on existing leaves, so the
-limit and the frozen tree cannot both hold (Open items). Run 020's layout was built in
-this working tree from run 017's base layout, not from a clean checkout. The release run
-of the ECO, the clean `make signoff` of both revisions and release 1.0 wait on it.
-`signoff/pending` lists what fails.
+Open: release 1.0. In the same run every check of the fast-attack revision's layout passed
+(30 checks, and all own checks), and its sign-off failed on `record` alone: the recorded
+cell disturbance was still run 020's 278 cells, from the ECO on the old base, against 285
+now. Commit `765793b` renews that figure, and run 024 (the ECO's release sign-off on the
+same checkout and layouts) had not finished at this commit. Release 1.0 needs both
+revisions to pass from one clean `make signoff`, which is still to be run on `765793b` or
+later (about 3.3 hours). The kit's extra DRC rules have not run on the new layouts
+(Open items).
 
 ## Base revision
 
-Every figure comes from run 017, the clean checkout of commit `645042a`, unless its row
-names another run. Runs 015 and 021 ran on the GDS of run 013 (layout commit `7a04097`), whose
-layout equals run 017's.
+Every figure comes from run 023, the clean `make signoff` of commit `8a71af6`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.095 ns (func), hold +0.070 ns (worst, shift at the fast corner) | 017 |
-| Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow and fast corners | 017 |
-| Port budgets | input and output delays of the specification, from the mean clock arrival | every interface met in both modes at both corners; worst setup 0.644 ns (`rx_*`, func, slow), worst hold 0.094 ns (`front_*`, func, fast), per interface in the run record; port register skew 0.106 ns | 017 |
-| Latency, pixel in to front and back out | fixed, at most 20 clocks | 20 clocks, front and back equal | 017 |
-| Front pixels per 1,000 valid input clocks | at least 4,000 | 4,000 | 017 |
-| Clock insertion delay | at most 3.0 ns, slow corner | 1.780 ns worst of 14,862 clock pins (own check) | 017 |
-| Idle standard-cell power | at most 15% of full load | 1.44% with no input, 1.68% with display off (104.9 mW full load, typical corner) | 017 |
-| Static IR drop | at most 3% per rail | 0.11% | 017 |
-| Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 | 017 |
-| Starting utilization | 62% | 61.9% (67.1% after placement, repair and the tree) | 017 |
-| Standard cells | about 110,000 | 101,213 synthesized, 116,222 placed | 017 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 | 017 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks | 017, 021 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 017 |
-| Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT | 017 |
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.086 ns (func), hold +0.054 ns (worst, func at the fast corner) |
+| Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow, typical and fast corners (shift setup +2.976 ns) |
+| Port budgets | input and output delays of the specification, from the mean clock arrival | met in both modes at every corner; port register skew 0.123 ns (limit 0.5) |
+| Latency, pixel in to front and back out | fixed, at most 20 clocks | 20 clocks, front and back equal |
+| Front pixels per 1,000 valid input clocks | at least 4,000 | 4,000 |
+| Clock insertion delay | at most 3.0 ns, slow corner | 1.871 ns worst of 14,862 clock pins (own check) |
+| Clock slew | at most 150 ps, typical corner | 116.9 ps |
+| Clock leaf reserve | one free sink on every leaf | `core_clk` 2,064 leaves, 2,552 free sinks; `ring_clk` 127 leaves, 129 free sinks; fewest on a leaf 1 (own check) |
+| Idle standard-cell power | at most 15% of full load | 1.48% with no input, 1.71% with display off (107.0 mW full load, typical corner) |
+| Static IR drop | at most 3% per rail | 0.11% |
+| Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 |
+| Starting utilization | 62% | 61.9% (67.3% after placement, repair and the tree) |
+| Standard cells | about 110,000 | 101,213 synthesized, 117,106 placed |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
+| Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT |
 
-Full-load power at sign-off is 117.2 mW on the sign-off workload (run 017). The SRAMs'
-share of power rests on their behavioral models and Liberty tables and is an estimate.
+Full-load power at sign-off is 119.0 mW on the sign-off workload. The idle figures come
+from the own power check, which run 023 printed at three digits (106.860 mW, 1.47% and
+1.71%); the same layout (the same final DEF) gives the figures above at six digits. The
+SRAMs' share of power rests on their behavioral models and Liberty tables and is an
+estimate.
 
 ## Fast-attack revision
 
 The fast-attack revision keeps every figure of the base that the ECO does not touch:
 outline, pins, SRAM places and orientations, and the clock tree's cells and places (frozen
-check). Every figure below comes from run 020, the ECO layout of commit `91be718` built in
-this working tree from the base layout of run 017 (the same final DEF).
+check). Every figure below comes from run 023, the ECO layout built by `make signoff` on
+the base layout above.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Cell disturbance | at most 300 cells added or moved | 278 added, 0 moved (52 removed, 0 resized) | 020 |
-| Clock tree, SRAMs, pins, outline | unchanged | frozen check passes; the 37 new registers are the only new sinks | 020 |
-| New registers on existing clock leaves and scan chains | all | 37 of 37, each within 50 um of its anchor; scan shift through 17 chains | 020 |
-| Fanout, slew and capacitance | Liberty's limits | open: 3 ring-clock leaves drive 9 sinks (limit 8); every other pin within fanout, slew and capacitance | 020 |
-| Core and ring clocks, every mode and corner | met | setup +0.095 ns, hold +0.070 ns, as the base | 020 |
-| Clock slew | at most 150 ps | met (clocks check passes) | 020 |
-| Clock insertion delay | at most 3.0 ns, slow corner | 1.785 ns worst (own check) | 020 |
-| Idle standard-cell power | at most 15% of full load | 1.45% with no input, 1.69% with display off (104.9 mW full load, typical corner) | 020 |
-| Static IR drop | at most 3% per rail | 0.11% | 020 |
-| Floorplan and scan targets | SRAM places and orientations as in the base | 0 failed | 020 |
-| Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist | 020 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 95% | 020 |
-| Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches | 020 |
-| LVS, antennas, router | clean | clean, 0, 0 | 020 |
-| DRC | clean | clean (main rule deck) | 020 |
+| Target | Specification | Measured |
+|---|---|---|
+| Cell disturbance | at most 300 cells added or moved | 285 added, 0 moved (52 removed, 0 resized) |
+| Clock tree, SRAMs, pins, outline | unchanged | frozen check: 0 changes; the 37 new registers are the only new sinks |
+| New registers on existing clock leaves | every one on a leaf of its own domain, no leaf over the fanout limit | 37 of 37, each on a leaf that no other new register joined; used 25 of `core_clk`'s 2,552 and 12 of `ring_clk`'s 129 free sinks; worst fanout 8 (limit 8) |
+| Core and ring clocks, every mode and corner | met | setup +0.087 ns (func, slow), hold +0.054 ns (func, fast) |
+| Clock slew | at most 150 ps, typical corner | 138.5 ps |
+| Clock insertion delay | at most 3.0 ns, slow corner | 1.888 ns worst (own check) |
+| Idle standard-cell power | at most 15% of full load | 1.49% with no input, 1.72% with display off (107.1 mW full load, typical corner) |
+| Static IR drop | at most 3% per rail | 0.11% |
+| Floorplan and scan targets | as in the base | 0 failed; scan shift through 17 chains |
+| Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
+| Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck) |
 
 The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make eco-picture`:
 
@@ -89,35 +86,40 @@ The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make ec
 
 ## Release
 
-Release 1.0 is both revisions signed off with the release bars from one clean `make
-signoff`. It is not made: the base revision meets the release bars (run 017, commit
-`645042a`), and the fast-attack revision fails its fanout limit on three ring-clock leaves,
-which no patch can mend while the tree stays frozen. The ECO's release run and the clean
-`make signoff` of both revisions have therefore not been run. Until then the hand-off
-views of both revisions (`make views`, `make eco-views`) serve integration trials only.
+Release 1.0 is not made. Run 023 (commit `8a71af6`) signed off the base with the release
+bars and passed every check of the fast-attack revision but `record`:
+
+```
+SIGNOFF PASS lde: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF FAIL lde-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+```
+
+The base's `lock` check was not applicable because the clone had no lock beside it; on the
+same checkout `signoff run signoff/lde.toml --only lock` passed afterwards. The hand-off
+views of both revisions (`make views`, `make eco-views`) were built from these layouts (the
+same final DEFs): GDS, netlist, SDC of each mode, abstract LEF, and SPEF and Liberty for
+the slow, typical and fast corners. They serve integration until release 1.0.
 
 ## Open items
 
-`signoff/pending` lists what fails now, each with its figure.
-
-- Three ring-clock leaves of the fast-attack revision drive 9 sinks against Liberty's
-  fanout limit of 8 (run 020). The frozen tree's 112 ring-clock leaves have 9 free sinks,
-  and the ECO adds 12 ring-domain registers (the threshold register), which the
-  requirements put on existing clock leaves. A new leaf buffer would change the frozen
-  tree; the choice between the two is the customer's.
-- The ECO revision's release run and release 1.0 wait on the item above.
-- Density rules were not run on either revision and no metal fill is drawn; the kit's
-  extra DRC rules ran on the base layout only (run 021, 0 markers).
-- Mutants that survive: a bit of the vertical interpolator's slope product that cannot reach
-  an output, three lost resets of registers written before use, and a pass setting latched at
-  the end of pooling that differs only if the height is loaded at an overrun frame, which the
-  reference model does not model. The ECO bench leaves the same five, and no drawn mutant
-  falls in the ECO logic; the ECO's copy of the threshold in the filter pass is not
-  tested apart from its shadow, for the same reason as the pass height.
-- No run writes `STATUS` or 0x0025 during a hold (design review row A1).
+- The kit's extra DRC rules (`signoff run signoff/lde_extra_rules.toml --only drc`) have
+  not run on either new layout. They take about four hours at this size, and were not run
+  beside the sign-offs of run 023 for want of memory and time. They last ran on run 017's
+  base layout (run 021), with 0 markers in all six decks.
+- Density rules were not run on either revision and no metal fill is drawn; the chip's
+  fill and density check are expected to cover the block (integration notes).
+- Mutants that survive in both revisions: a bit of the vertical interpolator's slope
+  product that cannot reach an output, and three lost resets of registers written before
+  use (`u_map.u_filter.f10_block`, `u_input.in_pixel`, `u_lanes.back_waiting`).
 - The ECO patch's proofs cover the nets it takes from the base and the ends it reaches;
   the 33 readback cells of `eco/readback.tcl` are proved only by the sign-off's equiv
-  check and the own equivalence check, which both pass on run 020's layout.
+  check and the own equivalence check.
+- The reference model holds the pass latch at 13 clocks after a frame's last valid input,
+  as measured on the RTL; the `overrun` case tests loads 12 and 13 clocks after a frame,
+  with stalls off, and a load in the middle of the ECO's filter pass is not exercised.
+- Release 1.0: a clean `make signoff` of both revisions on commit `765793b` or later.
+- The base's `record` check compares with the figures recorded from run 013's layout
+  (`runs/signoff.csv`); every figure of run 023 lies within its 2%.
 
 ## Layout of the repository
 
