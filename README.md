@@ -18,13 +18,14 @@ of commit `8a71af6`, with `build/` empty, built both revisions from the RTL to G
 `signoff run --release` on each and every own check on each layout (run 023). The base
 ended in SIGNOFF PASS. The RTL is frozen at commit `eff6a97`.
 
-Open: release 1.0. In the same run every check of the fast-attack revision's layout passed
-(30 checks, and all own checks), and its sign-off failed on `record` alone: the recorded
-cell disturbance was still run 020's 278 cells, from the ECO on the old base, against 285
-now. Commit `765793b` renews that figure, and run 024 (the ECO's release sign-off on the
-same checkout and layouts) had not finished at this commit. Release 1.0 needs both
-revisions to pass from one clean `make signoff`, which is still to be run on `765793b` or
-later (about 3.3 hours). The kit's extra DRC rules have not run on the new layouts
+Closed too: the fast-attack revision's layout from the same run. Every check of it passed
+there (30 checks, and all own checks), and its sign-off failed on `record` alone: the
+recorded cell disturbance was still run 020's 278 cells, from the ECO on the old base,
+against 285 now. Commit `765793b` renews that figure, and the ECO's release sign-off,
+repeated on run 023's checkout and layouts, ended in SIGNOFF PASS (run 024).
+
+Open: release 1.0, which needs both revisions to pass from one clean `make signoff`; that
+run is still to be made on `765793b` or later (about 3.3 hours). The kit's extra DRC rules have not run on the new layouts
 (Open items).
 
 ## Base revision
@@ -92,6 +93,12 @@ bars and passed every check of the fast-attack revision but `record`:
 ```
 SIGNOFF PASS lde: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 SIGNOFF FAIL lde-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+```
+
+Run 024 repeated the ECO's release sign-off on the same layouts with the renewed record:
+
+```
+SIGNOFF PASS lde-eco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
 The base's `lock` check was not applicable because the clone had no lock beside it; on the
