@@ -8,9 +8,9 @@ synthesis and every layout stage of the base, ``signoff run signoff/lde.toml --r
 It started at 05:29 and ended at 08:44 (``real 194m44s``), with exit status 2, because the
 ECO's sign-off failed its ``record`` check alone.
 
-The clone had no ``../shared/lock`` beside it when the base's sign-off ran, so that run
-reported ``lock`` as not applicable; the lock was put in place before the ECO's sign-off,
-and ``signoff run signoff/lde.toml --only lock`` on the same checkout passed (2 of 2
+The clone had no lock file beside it when the base's sign-off ran, so that run reported
+``lock`` as not applicable; the lock file was put in place before the ECO's sign-off, and
+``signoff run signoff/lde.toml --only lock`` on the same checkout passed (2 of 2
 items). Every other check of both configurations ran.
 
 The base layout's final DEF equals the one that run 022 built from this commit in the

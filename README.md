@@ -42,7 +42,7 @@ Every figure comes from run 023, the clean `make signoff` of commit `8a71af6`.
 | Clock insertion delay | at most 3.0 ns, slow corner | 1.871 ns worst of 14,862 clock pins (own check) |
 | Clock slew | at most 150 ps, typical corner | 116.9 ps |
 | Clock leaf reserve | one free sink on every leaf | `core_clk` 2,064 leaves, 2,552 free sinks; `ring_clk` 127 leaves, 129 free sinks; fewest on a leaf 1 (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.48% with no input, 1.71% with display off (107.0 mW full load, typical corner) |
+| Idle standard-cell power | at most 15% of full load | 1.48% with no input, 1.71% with display off (107.0 mW full load, typical corner), own power check at six digits (commit `d836697`) on run 023's base layout |
 | Static IR drop | at most 3% per rail | 0.11% |
 | Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 |
 | Starting utilization | 62% | 61.9% (67.3% after placement, repair and the tree) |
@@ -62,8 +62,9 @@ estimate.
 
 The fast-attack revision keeps every figure of the base that the ECO does not touch:
 outline, pins, SRAM places and orientations, and the clock tree's cells and places (frozen
-check). Every figure below comes from run 023, the ECO layout built by `make signoff` on
-the base layout above.
+check). Every figure below comes from run 023, the ECO layout built by `make signoff` of commit
+`8a71af6` on the base layout above; run 024 (commit `765793b`) repeated its release
+sign-off on the same layout with the same figures and SIGNOFF PASS.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -73,7 +74,7 @@ the base layout above.
 | Core and ring clocks, every mode and corner | met | setup +0.087 ns (func, slow), hold +0.054 ns (func, fast) |
 | Clock slew | at most 150 ps, typical corner | 138.5 ps |
 | Clock insertion delay | at most 3.0 ns, slow corner | 1.888 ns worst (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.49% with no input, 1.72% with display off (107.1 mW full load, typical corner) |
+| Idle standard-cell power | at most 15% of full load | 1.49% with no input, 1.72% with display off (107.1 mW full load, typical corner), own power check at six digits (commit `d836697`) on run 023's ECO layout |
 | Static IR drop | at most 3% per rail | 0.11% |
 | Floorplan and scan targets | as in the base | 0 failed; scan shift through 17 chains |
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
