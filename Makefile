@@ -167,7 +167,8 @@ signoff-run: $(BUILD)/final.gds
 
 # both revisions from the checkout to GDS, the sign-off command with the release bars on each, then the project's own
 # checks on each layout; any failure fails the target, after every check has run
-# four cores, since two runs of this size at once exceed the machine's memory
+# one after the other, four cores each: a sign-off of this block held up to 21.4 GB of the machine's 47 GB
+# (run 025), so two at once would leave too little margin
 SIGNOFF_FLAGS ?= --release -j 4
 OWN_CHECKS := check-insertion check-reserve check-floorplan scan-shift four-state power equivalence
 .PHONY: signoff-base signoff-eco

@@ -7,7 +7,7 @@ pixel lanes in the band between them.
 .. image:: layout_placed.png
    :alt: Placed layout of lde, with the SRAMs in green and the cells in grey
 
-The picture is drawn by ``make picture`` from the placement of run 023. Pixels enter on the west edge and leave on the east
+The picture is drawn by ``make picture`` from the placement of release 1.0 (run 025). Pixels enter on the west edge and leave on the east
 edge, so the lanes run west to east. The scripts are ``flow/floorplan.tcl`` (macros, keep-outs
 and pins), ``flow/pdn.tcl`` (power grid), ``flow/scan.tcl`` (scan) and the hooks that
 ``flow/config.mk`` names.

@@ -128,7 +128,7 @@ The fast-attack revision's 37 new registers are new sinks of the unchanged clock
 Each joins an existing leaf of its own clock, on the free sink that the base's tree keeps
 on every leaf, so no leaf of either revision drives more than Liberty's fanout limit of 8.
 
-.. list-table:: Power at the typical corner, 128 MHz, release layouts of run 023
+.. list-table:: Power at the typical corner, 128 MHz, release 1.0 layouts (run 025)
    :header-rows: 1
 
    * - Revision
@@ -147,10 +147,9 @@ on every leaf, so no leaf of either revision drives more than Liberty's fanout l
      - 1.839 mW (1.72%)
      - 1.14 mW
 
-The idle limit is 15% of full load. These figures come from the own power check at six
-digits on the release layouts (the same final DEFs as run 023); run 023 itself printed them
-at three. The SRAMs' share rests on their Liberty tables and behavioral models
-and is an estimate.
+The idle limit is 15% of full load. These figures come from the own power check that
+release 1.0's ``make signoff`` ran on each layout (run 025). The SRAMs' share rests on
+their Liberty tables and behavioral models and is an estimate.
 
 Views
 -----
