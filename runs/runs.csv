@@ -24,3 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 023,8a71af6,signoff,0.086,0.000,0.054,,0,1883013,117106,make signoff from a clean checkout: base SIGNOFF PASS with the release bars (lock compared afterwards: PASS); ECO 30 passed and record failed (285 cells against 278 recorded from run 020); every own check of both passes
 024,765793b,signoff,0.087,0.000,0.054,,0,1886987,117339,ECO release sign-off repeated on run 023 layouts with the renewed record: SIGNOFF PASS lde-eco (31 passed)
 025,72d23ed,signoff,0.086,0.000,0.054,,0,1883013,117106,"release 1.0: make signoff from a clean clone with the lock beside it, 214 min, exit 0: base SIGNOFF PASS (30 passed), ECO SIGNOFF PASS (31 passed; setup +0.087 ns, 285 cells added, 0 moved), every own check of both passes; the same final DEFs as run 023"
+026,6259abb,drc,,,,,0,,,"the kit's extra DRC rules on the ECO release layout (run 023's GDS, equal to run 025's but for header dates): all six decks 0 markers; PASS drc in 19046 s beside run 025; the base release layout not run"

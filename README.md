@@ -12,25 +12,20 @@ attack to the temporal filter as a functional ECO on the base's routed database.
 
 ## Status
 
-Closed: the base revision is signed off with the release bars on the new clock tree, whose
-every leaf keeps one free sink for a functional ECO. One `make signoff` from a clean clone
-of commit `8a71af6`, with `build/` empty, built both revisions from the RTL to GDS, ran
-`signoff run --release` on each and every own check on each layout (run 023). The base
-ended in SIGNOFF PASS. The RTL is frozen at commit `eff6a97`.
+Closed: release 1.0, commit `72d23ed` (tag `release-1.0`). One `make signoff` from a clean
+clone of that commit, with `build/` empty and the lock file beside the clone, built both
+revisions from the RTL to GDS, ran `signoff run --release` on each and every own check on
+each layout (run 025). Both revisions ended in SIGNOFF PASS, and every own check of both
+passed. The base's clock tree keeps one free sink on every leaf, and the fast-attack
+revision's 37 new registers use 37 of them. The base's RTL is frozen at commit `eff6a97`.
 
-Closed too: the fast-attack revision's layout from the same run. Every check of it passed
-there (30 checks, and all own checks), and its sign-off failed on `record` alone: the
-recorded cell disturbance was still run 020's 278 cells, from the ECO on the old base,
-against 285 now. Commit `765793b` renews that figure, and the ECO's release sign-off,
-repeated on run 023's checkout and layouts, ended in SIGNOFF PASS (run 024).
-
-Open: release 1.0, which needs both revisions to pass from one clean `make signoff`; that
-run is still to be made on `765793b` or later (about 3.3 hours). The kit's extra DRC rules have not run on the new layouts
-(Open items).
+Open: the kit's extra DRC rules on the base's release layout, and density and fill
+(Open items). The extra rules found nothing on the fast-attack revision's release layout,
+which holds the base's layout outside the ECO's cells (run 026).
 
 ## Base revision
 
-Every figure comes from run 023, the clean `make signoff` of commit `8a71af6`.
+Every figure comes from run 025, the clean `make signoff` of commit `72d23ed` (release 1.0).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -42,29 +37,26 @@ Every figure comes from run 023, the clean `make signoff` of commit `8a71af6`.
 | Clock insertion delay | at most 3.0 ns, slow corner | 1.871 ns worst of 14,862 clock pins (own check) |
 | Clock slew | at most 150 ps, typical corner | 116.9 ps |
 | Clock leaf reserve | one free sink on every leaf | `core_clk` 2,064 leaves, 2,552 free sinks; `ring_clk` 127 leaves, 129 free sinks; fewest on a leaf 1 (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.48% with no input, 1.71% with display off (107.0 mW full load, typical corner), own power check at six digits (commit `d836697`) on run 023's base layout |
+| Idle standard-cell power | at most 15% of full load | 1.48% with no input, 1.71% with display off (106.98 mW full load, typical corner, own power check) |
 | Static IR drop | at most 3% per rail | 0.11% |
 | Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 |
 | Starting utilization | 62% | 61.9% (67.3% after placement, repair and the tree) |
 | Standard cells | about 110,000 | 101,213 synthesized, 117,106 placed |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck; the extra rules not run on this layout) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT |
 
-Full-load power at sign-off is 119.0 mW on the sign-off workload. The idle figures come
-from the own power check, which run 023 printed at three digits (106.860 mW, 1.47% and
-1.71%); the same layout (the same final DEF) gives the figures above at six digits. The
-SRAMs' share of power rests on their behavioral models and Liberty tables and is an
-estimate.
+Full-load power at sign-off is 119.0 mW on the sign-off's workload; the own power check
+gives 106.98 mW on the workload case's active part. The SRAMs' share of power rests on
+their behavioral models and Liberty tables and is an estimate (1.14 mW at full load).
 
 ## Fast-attack revision
 
 The fast-attack revision keeps every figure of the base that the ECO does not touch:
 outline, pins, SRAM places and orientations, and the clock tree's cells and places (frozen
-check). Every figure below comes from run 023, the ECO layout built by `make signoff` of commit
-`8a71af6` on the base layout above; run 024 (commit `765793b`) repeated its release
-sign-off on the same layout with the same figures and SIGNOFF PASS.
+check). Every figure below comes from run 025, the ECO layout that the same `make signoff`
+built on the base layout above.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -74,13 +66,13 @@ sign-off on the same layout with the same figures and SIGNOFF PASS.
 | Core and ring clocks, every mode and corner | met | setup +0.087 ns (func, slow), hold +0.054 ns (func, fast) |
 | Clock slew | at most 150 ps, typical corner | 138.5 ps |
 | Clock insertion delay | at most 3.0 ns, slow corner | 1.888 ns worst (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.49% with no input, 1.72% with display off (107.1 mW full load, typical corner), own power check at six digits (commit `d836697`) on run 023's ECO layout |
+| Idle standard-cell power | at most 15% of full load | 1.49% with no input, 1.72% with display off (107.05 mW full load, typical corner, own power check) |
 | Static IR drop | at most 3% per rail | 0.11% |
 | Floorplan and scan targets | as in the base | 0 failed; scan shift through 17 chains |
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 026) |
 
 The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make eco-picture`:
 
@@ -88,32 +80,36 @@ The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make ec
 
 ## Release
 
-Release 1.0 is not made. Run 023 (commit `8a71af6`) signed off the base with the release
-bars and passed every check of the fast-attack revision but `record`:
+Release 1.0 is commit `72d23ed`, tagged `release-1.0`. Its `make signoff` (run 025, from a
+clean clone with `build/` empty, 214 minutes) ended:
 
 ```
-SIGNOFF PASS lde: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-SIGNOFF FAIL lde-eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-```
-
-Run 024 repeated the ECO's release sign-off on the same layouts with the renewed record:
-
-```
+SIGNOFF PASS lde: 30 passed; not applicable: frozen, rebuilt, levels, faults
 SIGNOFF PASS lde-eco: 31 passed; not applicable: rebuilt, levels, faults
 ```
 
-The base's `lock` check was not applicable because the clone had no lock beside it; on the
-same checkout `signoff run signoff/lde.toml --only lock` passed afterwards. The hand-off
-views of both revisions (`make views`, `make eco-views`) were built from these layouts (the
-same final DEFs): GDS, netlist, SDC of each mode, abstract LEF, and SPEF and Liberty for
-the slow, typical and fast corners. They serve integration until release 1.0.
+and every own check of both layouts passed (insertion delay, clock reserve, floorplan and
+scan targets, scan shift, four-state run, power and equivalence). Its layouts are the same
+as run 023's (the same final DEFs, and the same GDS but for the header dates), from which
+the figures above first came. The two sign-offs run one after the other: the ECO's held up
+to 21.4 GB of the machine's 47 GB, so two side by side would leave too little margin
+(run 025).
+
+The hand-off views of both revisions (`make views`, `make eco-views`) were built from the
+release layouts in the same clone: GDS, netlist, SDC of each mode, abstract LEF, and SPEF
+and Liberty for the slow, typical and fast corners, each Liberty view written in a session
+with only its corner loaded. The layout pictures in `doc/` were drawn again from the same
+layouts. Integration notes, with the power of each revision, are in `doc/integration.rst`.
 
 ## Open items
 
 - The kit's extra DRC rules (`signoff run signoff/lde_extra_rules.toml --only drc`) have
-  not run on either new layout. They take about four hours at this size, and were not run
-  beside the sign-offs of run 023 for want of memory and time. They last ran on run 017's
-  base layout (run 021), with 0 markers in all six decks.
+  not run on the base's release layout: they take about four hours and could not run
+  beside the release's sign-offs for memory. They last ran on run 017's base layout (run
+  021, 0 markers in all six decks). On the fast-attack revision's release layout
+  (`signoff/lde_eco_extra_rules.toml`) they found 0 markers in all six decks (run 026);
+  that layout is the base's outside the ECO's 285 added and 52 removed cells and their
+  wires.
 - Density rules were not run on either revision and no metal fill is drawn; the chip's
   fill and density check are expected to cover the block (integration notes).
 - Mutants that survive in both revisions: a bit of the vertical interpolator's slope
@@ -125,9 +121,10 @@ the slow, typical and fast corners. They serve integration until release 1.0.
 - The reference model holds the pass latch at 13 clocks after a frame's last valid input,
   as measured on the RTL; the `overrun` case tests loads 12 and 13 clocks after a frame,
   with stalls off, and a load in the middle of the ECO's filter pass is not exercised.
-- Release 1.0: a clean `make signoff` of both revisions on commit `765793b` or later.
 - The base's `record` check compares with the figures recorded from run 013's layout
-  (`runs/signoff.csv`); every figure of run 023 lies within its 2%.
+  (`runs/signoff.csv`); every figure of run 025 lies within its 2%.
+- The sign-off's `rtl` check leaves 1,522 of 48,449 compare points of each revision to
+  20,000 random cycles; the own equivalence check proves the whole netlist of each.
 
 ## Layout of the repository
 
@@ -170,5 +167,6 @@ link to a scratch folder.
 | `make ci` | The test command: everything CI runs |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The kit's extra DRC
-rules run on their own with `signoff run signoff/lde_extra_rules.toml --only drc`, outside
-CI and `make signoff`.
+rules run on their own with `signoff run signoff/lde_extra_rules.toml --only drc` (base)
+and `signoff run signoff/lde_eco_extra_rules.toml --only drc` (fast attack), outside CI
+and `make signoff`; each takes about four hours.
