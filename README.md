@@ -21,7 +21,8 @@ revision's 37 new registers use 37 of them. The base's RTL is frozen at commit `
 
 Open: the kit's extra DRC rules on the base's release layout, and density and fill
 (Open items). The extra rules found nothing on the fast-attack revision's release layout,
-which holds the base's layout outside the ECO's cells (run 026).
+which holds the base's layout outside the ECO's cells (run 026, commit `6259abb`). CI on
+commit `2469224`: 22 passed, 0 failed.
 
 ## Base revision
 
@@ -56,7 +57,8 @@ their behavioral models and Liberty tables and is an estimate (1.14 mW at full l
 The fast-attack revision keeps every figure of the base that the ECO does not touch:
 outline, pins, SRAM places and orientations, and the clock tree's cells and places (frozen
 check). Every figure below comes from run 025, the ECO layout that the same `make signoff`
-built on the base layout above.
+of commit `72d23ed` built on the base layout above; the extra DRC rules' result comes from
+run 026 (commit `6259abb`), on the same layout.
 
 | Target | Specification | Measured |
 |---|---|---|
