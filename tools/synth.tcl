@@ -18,6 +18,25 @@ flow_source $platform/setRC.tcl
 
 # the slow gate sg13g2_slgcp_1 stays free, since it is the only gate with a test enable
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# SYNTH_CELLS, when set, names the only cells that synthesis may use (the fast-attack change onto the spare types)
+if {[info exists ::env(SYNTH_CELLS)] && [string trim $::env(SYNTH_CELLS)] ne ""} {
+  set handle [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set text [read $handle]
+  close $handle
+  set others {}
+  foreach {match cell} [regexp -all -inline {\mcell\s*\(\s*"?(sg13g2_\w+)} $text] {
+    if {[lsearch -exact $::env(SYNTH_CELLS) $cell] < 0 && [lsearch -exact $others $cell] < 0} {
+      lappend others $cell
+    }
+  }
+  foreach cell $::env(SYNTH_CELLS) {
+    if {![regexp "\\mcell\\s*\\(\\s*\"?$cell\\M" $text]} {
+      error "SYNTH_CELLS names $cell, which the library lacks"
+    }
+  }
+  set_dont_use $others
+  puts "synthesis keeps to [llength $::env(SYNTH_CELLS)] cells; [llength $others] others are not used"
+}
 set_thread_count 8
 
 # registers stay as written, so that the sign-off's register match holds
