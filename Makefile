@@ -22,6 +22,7 @@ SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk flow/config.mk flow/floorplan.tcl \
   flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
+  flow/before_global_place.tcl flow/spares.tcl \
   flow/place.tcl
 CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_ports.tcl flow/port_buffers.tcl \
   $(FLOW_SDC) $(FUNC_SDC)
@@ -162,6 +163,18 @@ check-reserve: $(BUILD)/final.def
 	  --reserve $(RESERVE) $(if $(RESERVE_BASE),--base $(RESERVE_BASE)) > $(RESERVE_DEF:.def=_reserve.txt); \
 	  status=$$?; grep -v "^  branch" $(RESERVE_DEF:.def=_reserve.txt); exit $$status
 
+# the spare cells kept for the fast-attack change: by unit, type and clock branch, used and unused, their ties and
+# places; SPARES_DEF names another layout
+SPARES_DEF ?= $(BUILD)/final.def
+SPARE_POOLS := u_regfile=u_regfile.cut_threshold[0] u_shadow=u_shadow.cfg[732] u_map=u_map.pass_threshold[0] \
+  u_map.u_filter=u_map.u_filter.f9_attack
+.PHONY: check-spares
+check-spares: $(BUILD)/final.def
+	cd tests && python3 check_spares.py --def $(abspath $(SPARES_DEF)) $(foreach lib,$(RESERVE_LIBERTY),--liberty $(lib)) \
+	  $(foreach lef,$(SRAM_LEF),--macro-lef $(lef)) --clock core_clk --clock ring_clk \
+	  $(foreach pool,$(SPARE_POOLS),--pool '$(pool)') > $(abspath $(SPARES_DEF:.def=_spares.txt)); \
+	  status=$$?; cat $(abspath $(SPARES_DEF:.def=_spares.txt)); exit $$status
+
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/lde.toml
 
@@ -170,7 +183,7 @@ signoff-run: $(BUILD)/final.gds
 # one after the other, four cores each: a sign-off of this block held up to 21.4 GB of the machine's 47 GB
 # (run 025), so two at once would leave too little margin
 SIGNOFF_FLAGS ?= --release -j 4
-OWN_CHECKS := check-insertion check-reserve check-floorplan scan-shift four-state power equivalence
+OWN_CHECKS := check-insertion check-reserve check-spares check-floorplan scan-shift four-state power equivalence
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \

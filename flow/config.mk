@@ -36,7 +36,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/stitch.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/macro_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/before_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0

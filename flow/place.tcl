@@ -6,3 +6,5 @@ detailed_placement
 estimate_parasitics -placement
 report_wns
 report_tns
+source [file join [file dirname [info script]] spares.tcl]
+spares::hold
