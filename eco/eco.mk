@@ -1,5 +1,8 @@
 # the fast-attack ECO revision: its sources are a copy of the base's RTL, model, bench and cases with the
-# patches in eco/ applied, and its layout is the base's final database with a netlist patch placed and routed
+# patches in eco/ applied, and its layout is the base's final database with a netlist patch made in metal alone on
+# the base's spare cells (ECO_METAL=1, the release's revision), or placed and routed as new cells (ECO_METAL=0,
+# the fallback, which release 1.0 shipped)
+ECO_METAL ?= 1
 
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
@@ -11,6 +14,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(ECO_ORFS_WORK) BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=eco
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
+# the change is synthesized onto the spare cells' types (doc/floorplan.rst, "Spare cells"): the spare types
+# without the delay cell and diode, which repair alone uses, the scan flop's functional twin and the clock gate
+ECO_SYNTH_CELLS := sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a22oi_1 \
+  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_tiehi sg13g2_tielo sg13g2_dfrbpq_1 sg13g2_slgcp_1
+ECO_LAYOUT_SCRIPT := $(if $(filter 1,$(ECO_METAL)),eco/metal_only.tcl,eco/eco_layout.tcl)
 
 .PHONY: eco-source eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-checks eco-bench
 
@@ -33,8 +41,9 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
 	python3 eco/source.py $(ECO_SRC)
 
 # the ECO RTL, synthesized by the base's script
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-	$(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) eco/eco.mk
+	SYNTH_CELLS="$(ECO_SYNTH_CELLS)" $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 
 # the base layout's netlist, fillers included, and the patch between the two
 $(ECO_BUILD)/base.v: $(BUILD)/final.def eco/write_netlist.tcl
@@ -62,19 +71,21 @@ $(ECO_BUILD)/proof_test.log: eco/test_cone_proof.py eco/cone_proof.py eco/netlis
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py eco/cone_proof.py \
   $(ECO_BUILD)/proof_test.log | $(ECO_PYTHON)
 	$(ECO_PYTHON) eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
-	  --positions $(BUILD)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
+	  --positions $(BUILD)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(if $(filter 1,$(ECO_METAL)),--spares) --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
 	  $(foreach load,$(ECO_READBACK_LOADS),--reserve '$(load)') --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	grep -E "^(new|changed|base|cells)" $(ECO_BUILD)/patch.rpt
 
-# the patch placed and routed on the base's final database, then the stock final report and GDS as a flow variant
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/edits.tcl eco/eco_layout.tcl eco/readback.tcl $(BUILD)/final.def flow/lde_flow.sdc \
+# the patch made on the base's final database, in metal on its spares or as new cells placed, and routed; then the
+# stock final report and GDS as a flow variant
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/edits.tcl $(ECO_LAYOUT_SCRIPT) eco/readback.tcl $(BUILD)/final.def flow/lde_flow.sdc \
   flow/layers.tcl flow/global_route.tcl
 	mkdir -p $(ECO_RESULTS)
 	BASE_ODB=$(BUILD)/final.odb EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$@ ECO_BUILD=$(ECO_BUILD) \
-	  FLOW_SDC=$(FLOW_SDC) PROJECT_FLOW=$(abspath flow) PROJECT_ECO=$(abspath eco) $(PNR_RUN) eco/eco_layout.tcl > $(ECO_BUILD)/layout.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
-	grep -E "^(ECO cells|nets rerouted)|violations\.$$" $(ECO_BUILD)/layout.log | tail -4
+	  FLOW_SDC=$(FLOW_SDC) PROJECT_FLOW=$(abspath flow) PROJECT_ECO=$(abspath eco) $(PNR_RUN) $(ECO_LAYOUT_SCRIPT) \
+	  > $(ECO_BUILD)/layout.log 2>&1 || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
+	grep -E "^(ECO cells|nets rerouted|metal-only: (spare cells used|cells added))|violations\.$$" $(ECO_BUILD)/layout.log | tail -5
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.odb
 	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
@@ -131,7 +142,8 @@ eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/lde_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench -j 4 --out build/signoff/eco_bench
 
 # the project's own checks on the ECO layout
-ECO_CHECKS := eco-check-insertion eco-check-reserve eco-check-floorplan eco-scan-shift eco-four-state eco-power eco-equivalence
+ECO_CHECKS := eco-check-insertion eco-check-reserve eco-check-spares eco-check-floorplan eco-scan-shift eco-four-state eco-power \
+  eco-equivalence
 .PHONY: $(ECO_CHECKS)
 
 eco-checks:
@@ -147,6 +159,9 @@ eco-check-insertion: $(ECO_BUILD)/final.def
 # the ECO spends the base's reserve, so only the fanout limit holds here
 eco-check-reserve: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory check-reserve RESERVE_DEF=$(ECO_BUILD)/final.def RESERVE=0 RESERVE_BASE=$(BUILD)/final.def
+
+eco-check-spares: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_BUILD)/final.def
 
 eco-check-floorplan: $(ECO_BUILD)/final.def
 	python3 tests/check_floorplan.py --def $(ECO_BUILD)/final.def --floorplan $(BUILD)/floorplan.def
@@ -168,3 +183,15 @@ $(ECO_PICTURE): $(ECO_BUILD)/final.def eco/picture.py
 	python3 eco/picture.py --def $(ECO_BUILD)/final.def --edits $(ECO_BUILD)/edits.tcl --macro-lef $(SRAM_LEF) \
 	  --out $(ECO_BUILD)/placed.ppm
 	convert $(ECO_BUILD)/placed.ppm -colors 16 $@
+
+# a metal-only trial on the base with spares: two spare inverters in series take one load of a register, and the
+# second is renamed; the frozen check alone then shows how the sign-off matches cells against the base
+SPARE_TRIAL := build/spare_trial
+.PHONY: spare-trial
+spare-trial: $(BUILD)/final.def eco/spare_trial.tcl
+	rm -rf $(SPARE_TRIAL)
+	mkdir -p $(SPARE_TRIAL)
+	BASE_ODB=$(BUILD)/final.odb TRIAL_DIR=$(SPARE_TRIAL) PROJECT_FLOW=$(abspath flow) $(PNR_RUN) eco/spare_trial.tcl \
+	  > $(SPARE_TRIAL)/trial.log 2>&1 || { tail -20 $(SPARE_TRIAL)/trial.log; exit 1; }
+	grep "^trial:" $(SPARE_TRIAL)/trial.log
+	signoff run signoff/lde_spare_trial.toml --only frozen -v --out build/signoff/spare_trial

@@ -1,9 +1,11 @@
+# the fallback of the fast-attack revision: the placement ECO of release 1.0 (new cells placed and routed on the
+# base's routed database), built with make eco-gds ECO_METAL=0 ECO_BUILD=build/eco_placed
 include = ["signoff/lde_common.toml"]
-name = "lde-eco"
+name = "lde-eco-placed"
 design = "$eco/src/design.json"
 
 [vars]
-eco = "build/eco"
+eco = "build/eco_placed"
 
 [files]
 synth = "$eco/synth.v"
