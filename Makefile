@@ -29,9 +29,10 @@ CTS_INPUTS := $(BUILD)/place.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl f
 GRT_INPUTS := $(BUILD)/cts.odb flow/config.mk flow/layers.tcl flow/global_route.tcl
 ROUTE_INPUTS := $(BUILD)/grt.odb flow/config.mk flow/detail_route.tcl
 ROUTE_ECO_INPUTS := $(BUILD)/route.odb flow/route_eco.tcl flow/extract.tcl flow/layers.tcl flow/global_route.tcl
-FINAL_INPUTS := $(BUILD)/route_eco.odb flow/config.mk
+HOLD_ECO_INPUTS := $(BUILD)/route_eco.odb flow/hold_eco.tcl flow/view_spef.tcl flow/layers.tcl flow/global_route.tcl
+FINAL_INPUTS := $(BUILD)/hold_eco.odb flow/config.mk
 
-.PHONY: synth floorplan place cts grt route route-eco final gds picture check-floorplan check-route check-insertion early \
+.PHONY: synth floorplan place cts grt route route-eco hold-eco final gds picture check-floorplan check-route check-insertion early \
   signoff-run signoff FORCE
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
@@ -40,6 +41,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 route-eco: $(BUILD)/route_eco.odb
+hold-eco: $(BUILD)/hold_eco.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 picture: $(PICTURE) $(ROUTED_PICTURE)
@@ -76,6 +78,9 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/route_eco.sha: $(ROUTE_ECO_INPUTS) FORCE
+	$(stamp)
+
+$(STAMPS)/hold_eco.sha: $(HOLD_ECO_INPUTS) FORCE
 	$(stamp)
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
@@ -128,8 +133,18 @@ $(BUILD)/route_eco.odb: $(STAMPS)/route_eco.sha
 	  { tail -20 $(BUILD)/route_eco.log; exit 1; }
 	grep -E "^route ECO|^worst slack" $(BUILD)/route_eco.log
 
+# the last hold misses at the fast corner, mended the same way in a session of that corner alone, whose
+# constraints take the inputs' driving cell from the fast corner's library
+$(BUILD)/hold_eco.odb: $(STAMPS)/hold_eco.sha
+	cp $(BUILD)/route_eco_drc.rpt $(BUILD)/hold_eco_drc.rpt
+	sed 's/sg13g2_stdcell_slow_1p08V_125C/sg13g2_stdcell_fast_1p32V_m40C/g' $(RESULTS)/5_route.sdc > $(BUILD)/hold_eco.sdc
+	ODB=$(BUILD)/route_eco.odb SDC=$(BUILD)/hold_eco.sdc OUT_ODB=$@ DRC_REPORT=$(abspath $(BUILD))/hold_eco_drc.rpt \
+	  PROJECT_FLOW=$(abspath flow) WORK=$(abspath $(BUILD)) $(PNR_RUN) flow/hold_eco.tcl > $(BUILD)/hold_eco.log 2>&1 || \
+	  { tail -20 $(BUILD)/hold_eco.log; exit 1; }
+	grep -E "^hold ECO" $(BUILD)/hold_eco.log
+
 $(BUILD)/final.def: $(STAMPS)/final.sha
-	cp $(BUILD)/route_eco.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/hold_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.def $@
@@ -140,7 +155,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	cp $(RESULTS)/6_final.gds $@
 
 check-route: $(BUILD)/final.def
-	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/route_eco_drc.rpt --out $(BUILD) \
+	python3 tests/check_route.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --drc $(BUILD)/hold_eco_drc.rpt --out $(BUILD) \
 	  --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC) --openroad $(PNR_EXE)
 
 # the base layout unless DESIGN_DEF names another, with the parasitics beside it

@@ -1,9 +1,9 @@
 # Spare cells for the fast-attack change, so that the fast-attack revision can be made in metal alone.
 #
-# Each pool serves one unit of the change and is named inside it. Its counts are the change synthesized onto the
-# spare types, plus the buffers that the placement ECO's routed layout needed in the same region, each times 1.5
-# and rounded up, and four delay cells and four antenna diodes for repair by metal (doc/floorplan.rst, "Spare
-# cells", gives the derivation). Spare flops are clocked sinks of the branch that the change's registers need,
+# Each pool serves one unit of the change and is named inside it. Its counts are at least 1.5 times the larger of
+# two needs in its region: the change synthesized onto the spare types with the buffers that the placement ECO's
+# routed layout needed there, and the spares that the first metal-only build took from the pool; four delay cells
+# and four antenna diodes are kept for repair by metal (doc/floorplan.rst, "Spare cells", gives the derivation). Spare flops are clocked sinks of the branch that the change's registers need,
 # with the reset of their domain and scan_en, their D input tied low; scan stitching puts them in the chains of
 # their domain like every other register. Every input of a combinational spare is tied low and its output is
 # open.
@@ -25,16 +25,16 @@ namespace eval spares {
   # count pairs
   variable pools {
     {u_regfile {u_regfile.cut_threshold[0]} {{u_regfile.cut_threshold\[*\]} {u_ring_node.access_address\[*\]}} {
-      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 45 sg13g2_nand2_1 33 sg13g2_nor2_1 24 sg13g2_a21oi_1 6 sg13g2_a22oi_1 15
+      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 66 sg13g2_nand2_1 33 sg13g2_nor2_1 26 sg13g2_a21oi_1 8 sg13g2_a22oi_1 26
       sg13g2_o21ai_1 12 sg13g2_buf_2 53 sg13g2_buf_4 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
     {u_shadow {u_shadow.cfg[732]} {{u_shadow.cfg\[73[2-9]\]} {u_shadow.cfg\[74[0-3]\]}} {
       sg13g2_sdfrbpq_1 18 sg13g2_inv_1 12 sg13g2_buf_2 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
     {u_map {u_map.pass_threshold[0]} {{u_map.pass_threshold\[*\]}} {
-      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 36 sg13g2_a22oi_1 18 sg13g2_buf_2 6 sg13g2_dlygate4sd3_1 4
+      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 36 sg13g2_a22oi_1 24 sg13g2_buf_2 6 sg13g2_dlygate4sd3_1 4
       sg13g2_antennanp 4}}
     {u_map.u_filter {u_map.u_filter.f9_attack} {{u_map.u_filter.f9_pooled\[*\]}} {
-      sg13g2_sdfrbpq_1 2 sg13g2_inv_1 32 sg13g2_nand2_1 27 sg13g2_nor2_1 9 sg13g2_a21oi_1 2 sg13g2_a22oi_1 38
-      sg13g2_o21ai_1 29 sg13g2_buf_2 17 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
+      sg13g2_sdfrbpq_1 2 sg13g2_inv_1 42 sg13g2_nand2_1 32 sg13g2_nor2_1 12 sg13g2_a21oi_1 4 sg13g2_a22oi_1 40
+      sg13g2_o21ai_1 32 sg13g2_buf_2 17 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
   }
 }
 
