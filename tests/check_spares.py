@@ -77,6 +77,8 @@ def main():
     parser.add_argument('--pool', action='append', required=True,
                         help='UNIT=REGISTER: a pool and the register whose clock branch and reset its flops share')
     parser.add_argument('--tie-limit', type=int, default=8)
+    parser.add_argument('--margin', type=float, default=1.5,
+                        help='spares of each pool and type at least this many times those that a change used')
     parser.add_argument('--halo', type=float, default=15.0, help='um around an SRAM that holds no cell')
     parser.add_argument('--rows', type=float, default=15.12,
                         help='um beyond the halo at an SRAM\'s pin edge (south in R0, north in MX) that the '
@@ -318,6 +320,9 @@ def main():
         for kind in sorted(table[unit]):
             print('  %-22s %4d  used %4d  unused %4d' % (kind, table[unit][kind], used_table[unit][kind],
                                                          table[unit][kind] - used_table[unit][kind]))
+            if table[unit][kind] < args.margin * used_table[unit][kind]:
+                failed.append('pool %s holds %d %s, under %.1f times the %d used' % (
+                    unit, table[unit][kind], kind, args.margin, used_table[unit][kind]))
         for branch, count in sorted(branches[unit].items()):
             print('  spare flops on %s: %d (reference %s)' % (branch, count, pools[unit]['reference']))
         if total == 0:
