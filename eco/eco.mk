@@ -174,14 +174,15 @@ eco-equivalence: $(ECO_BUILD)/final.def
 	  EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/equivalence \
 	  EQUIV_STAGES_JSON=design.json
 
-# where the ECO's cells landed (red) on the standard-cell density of the ECO layout, for doc/eco.rst
-ECO_PICTURE := doc/eco_placed.png
+# where the ECO's cells landed (red) on the standard-cell density of the ECO layout, for doc/eco.rst: for the
+# metal-only revision the spares that it took (red) and those left (green), for the placement ECO its new cells
+ECO_PICTURE := $(if $(filter 1,$(ECO_METAL)),doc/eco_spares.png,doc/eco_placed.png)
 SRAM_LEF := $(foreach macro,512x64 512x16 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_BUILD)/final.def eco/picture.py
 	python3 eco/picture.py --def $(ECO_BUILD)/final.def --edits $(ECO_BUILD)/edits.tcl --macro-lef $(SRAM_LEF) \
-	  --out $(ECO_BUILD)/placed.ppm
+	  $(if $(filter 1,$(ECO_METAL)),--spares-used $(ECO_BUILD)/spares_used.rpt) --out $(ECO_BUILD)/placed.ppm
 	convert $(ECO_BUILD)/placed.ppm -colors 16 $@
 
 # a metal-only trial on the base with spares: two spare inverters in series take one load of a register, and the

@@ -126,7 +126,63 @@ foreach inst $new_cells {
     }
   }
 }
-puts "ECO cells [llength $new_cells], fillers removed $removed_fillers"
+# unused combinational spares near the new cells give up their places too, with a tie cell that holds nothing more
+set removed_spares 0
+set spare_bin {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match *.spare_* $name] || [string match *.spare_tie_* $name] || [$inst findITerm CLK] ne "NULL"} {
+    continue
+  }
+  set unused 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match *.spare_tie_net_* [$net getName]])} { set unused 0 }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { set unused 0 }
+  }
+  if {$unused} {
+    lassign [$inst getLocation] x y
+    dict lappend spare_bin "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
+  }
+}
+set tie_nets {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  for {set dx -5} {$dx <= 5} {incr dx} {
+    for {set dy -5} {$dy <= 5} {incr dy} {
+      set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
+      if {![dict exists $spare_bin $key]} {
+        continue
+      }
+      foreach spare [dict get $spare_bin $key] {
+        foreach iterm [$spare getITerms] {
+          if {[$iterm getNet] ne "NULL"} { dict set tie_nets [[$iterm getNet] getName] [$iterm getNet] }
+        }
+        $spare setDoNotTouch 0
+        odb::dbInst_destroy $spare
+        incr removed_spares
+      }
+      dict unset spare_bin $key
+    }
+  }
+}
+dict for {name net} $tie_nets {
+  set loads 0
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set tie [$iterm getInst] } else { incr loads }
+  }
+  if {$loads == 0 && $tie ne ""} {
+    $tie setDoNotTouch 0
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed_spares
+  } else {
+    # a tie net that lost a load is routed again
+    lappend eco_nets $name
+  }
+}
+puts "ECO cells [llength $new_cells], fillers removed $removed_fillers, unused spares and their tie cells removed $removed_spares"
 
 detailed_placement
 foreach inst [$block getInsts] {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """A picture of the ECO layout's placement: standard-cell density in grey, SRAMs in blue, and each
-cell that the ECO adds as a red square, so that where the new cells found room can be seen.
+cell that the ECO adds as a red square, so that where the new cells found room can be seen. For the
+metal-only revision (--spares-used) the spares that the ECO took are red and the unused spares green.
 
 Writes a PPM image; make turns it into the PNG in doc/.
 """
@@ -28,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='definition', required=True)
     parser.add_argument('--edits', required=True, help='the patch, whose make_instance lines name the new cells')
+    parser.add_argument('--spares-used', help='the metal-only stage\'s list of the spares that it took')
     parser.add_argument('--macro-lef', nargs='+', required=True)
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
@@ -42,9 +44,22 @@ def main():
     height = int(round(height_um * scale))
 
     new = set()
+    in_spare_flops = False
     for line in open(arguments.edits):
-        if line.startswith('make_instance'):
+        if line.startswith('make_instance') and not arguments.spares_used:
             new.add(line.split()[1].strip('{}').replace('\\', ''))
+        # the spare flops that new registers take
+        if line.startswith('set eco_spare_flops'):
+            in_spare_flops = True
+        elif in_spare_flops and line.startswith('}'):
+            in_spare_flops = False
+        elif in_spare_flops and arguments.spares_used:
+            new.add(line.split()[-1].strip('{}').replace('\\', ''))
+    if arguments.spares_used:
+        for line in open(arguments.spares_used):
+            if not line.startswith('#') and line.strip():
+                new.add(line.split()[1])
+    unused = []
 
     sizes = macro_sizes(arguments.macro_lef)
     density = np.zeros((height, WIDTH))
@@ -66,6 +81,8 @@ def main():
         # the readback's hand-written cells are eco_readback_*_cell
         if name in new or (name.startswith('eco_readback_') and name.endswith('_cell')):
             added.append((row, column))
+        elif arguments.spares_used and '.spare_' in name and '.spare_tie_' not in name and 'tie' not in master:
+            unused.append((row, column))
     if not added:
         raise SystemExit('no ECO cell found in %s' % arguments.definition)
 
@@ -84,12 +101,17 @@ def main():
         top = int((height_um - y - depth) * scale)
         bottom = int((height_um - y) * scale)
         image[top:bottom, left:right] = (150, 170, 215)
+    for row, column in unused:
+        image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = (30, 150, 60)
+    # spares stand close, so a used one is drawn as small as an unused one
+    half = 1 if arguments.spares_used else 2
     for row, column in added:
-        image[max(0, row - 2):row + 3, max(0, column - 2):column + 3] = (220, 20, 20)
+        image[max(0, row - half):row + half + 1, max(0, column - half):column + half + 1] = (220, 20, 20)
     with open(arguments.out, 'wb') as handle:
         handle.write(b'P6\n%d %d\n255\n' % (WIDTH, height))
         handle.write(image.tobytes())
-    print('%s: %d ECO cells drawn, %d SRAMs' % (arguments.out, len(added), len(macros)))
+    print('%s: %d ECO cells drawn, %d unused spares, %d SRAMs' % (arguments.out, len(added), len(unused),
+                                                                  len(macros)))
 
 
 if __name__ == '__main__':

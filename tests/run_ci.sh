@@ -43,12 +43,17 @@ layout_checks() {
   step early make early
   step route make final
   step route-check make check-route
+  step spares make check-spares
   step equivalence make equivalence
 }
 
 function_checks &
 layout_checks &
 wait
+
+# the fast-attack revision in metal on the base's spares, once the ECO's bench has made its sources
+step eco-layout make eco-final
+step eco-spares make eco-check-spares
 
 passed=$(grep -l "^PASS" build/ci/*.result | wc -l)
 failed=$(grep -l "^FAIL" build/ci/*.result | wc -l)
