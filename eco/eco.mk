@@ -14,8 +14,9 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(ECO_ORFS_WORK) BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE) FLOW_VARIANT=eco
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
-# the change is synthesized onto the spare cells' types (doc/floorplan.rst, "Spare cells"): the spare types
-# without the delay cell and diode, which repair alone uses, the scan flop's functional twin and the clock gate
+# the metal-only change is synthesized onto the spare cells' types (doc/floorplan.rst, "Spare cells"): the spare
+# types without the delay cell and diode, which repair alone uses, the scan flop's functional twin and the clock
+# gate; the placement ECO takes the whole library, as in release 1.0
 ECO_SYNTH_CELLS := sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a22oi_1 \
   sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_tiehi sg13g2_tielo sg13g2_dfrbpq_1 sg13g2_slgcp_1
 ECO_LAYOUT_SCRIPT := $(if $(filter 1,$(ECO_METAL)),eco/metal_only.tcl,eco/eco_layout.tcl)
@@ -42,7 +43,7 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
 
 # the ECO RTL, synthesized by the base's script
 $(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) eco/eco.mk
-	SYNTH_CELLS="$(ECO_SYNTH_CELLS)" $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
+	SYNTH_CELLS="$(if $(filter 1,$(ECO_METAL)),$(ECO_SYNTH_CELLS))" $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 
 # the base layout's netlist, fillers included, and the patch between the two

@@ -146,10 +146,11 @@ foreach inst [$block getInsts] {
   }
 }
 set tie_nets {}
+# only in the 30 um square around each new cell, so that the pool's other spares stay
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
-  for {set dx -5} {$dx <= 5} {incr dx} {
-    for {set dy -5} {$dy <= 5} {incr dy} {
+  for {set dx -1} {$dx <= 1} {incr dx} {
+    for {set dy -1} {$dy <= 1} {incr dy} {
       set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
       if {![dict exists $spare_bin $key]} {
         continue
