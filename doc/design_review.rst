@@ -251,3 +251,68 @@ writer could take two ways.
        the bit, reserved addresses and ``STATUS`` included.
      - ``ring`` in both revisions, which writes 1 to ``STATUS`` bit 1 and writes 0x0025,
        each in a hold of its own that starts with the bit clear
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (the fast-attack revision as a metal-only change of a base with
+spare cells) was reviewed against the requirements, the ECO review above and the runs of
+release 1.0. Row L1 is the clock reserve (E7 above). The later rows are faults of the
+first plan for the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L2
+     - Spare flops with a tied-off clock stop the scan stitcher, which takes only flops
+       clocked from ``core_clk`` or ``ring_clk``, and fail the floorplan and scan checks
+       outside the chains; held out of the tree, they stop the tree builder.
+     - serious
+     - Every spare flop is a clocked sink of the branch that its register needs, stitched
+       into a chain of its domain, with its domain's reset and a tied data input. Only the
+       combinational spares and their tie cells are held.
+     - The base builds through stitching and the tree (runs 028, 031); ``make
+       check-spares`` (each spare flop's branch, reset, scan enable and chain), ``make
+       check-floorplan`` (no flop without scan) and ``make scan-shift`` on both revisions
+   * - L3
+     - A spare flop joined by metal to any leaf of its domain can sit on another branch, so
+       a shadow reloads every clock and the crossing check's qualified entry fails, and a
+       stub of 100 to 300 um takes a leaf's slew over 150 ps.
+     - serious
+     - Spare flops are clocked in the base on the branch that they serve, at least 1.5 times
+       the need per branch; the ECO adds no clock sink.
+     - ``make check-spares`` (spare flops per branch against the reference register);
+       ``lde-eco`` frozen ``clock_tree`` with no exception, clock slew in ``electrical``, and
+       the settings-in-flight cases (``overrun``, ``update``) in ``bench`` and ``gatesim``
+   * - L4
+     - A spare joined to the chain of a register on another leaf sees up to 0.279 ns of
+       skew against +0.054 ns of hold; a pool sized from synthesis alone has no delay cells
+       or diodes and too few buffers.
+     - serious
+     - Spares are in their chains from the base. Buffers, delay cells and diodes are kept
+       from the placement ECO's routed layout and the first metal-only build, and each
+       pool holds at least 1.5 times what that build took.
+     - ``lde-eco`` slack in mode ``shift`` at the fast corner, ``make eco-scan-shift``, and
+       ``make check-spares`` (used and unused by type, with the 1.5 margin, which run
+       028's layout fails on eight types)
+   * - L5
+     - The pool fills the whitespace where the placement ECO's cells landed, so the
+       fallback finds room only in filler stretches and its flops stretch their leaves.
+     - serious
+     - The placement ECO may take the places of unused combinational spares near its
+       cells; it is built once on the base with spares.
+     - The fallback's build and its frozen, slack and electrical checks (run 032)
+   * - L6
+     - One tie cell per island carries dozens of spare inputs against Liberty's limit of 8;
+       re-tying the inputs of gates that the change no longer needs adds more.
+     - serious
+     - At most eight loads on a tie cell, beside its loads; a gate that the change no longer
+       needs keeps its inputs, and only an output net that nothing reads is cut.
+     - ``make check-spares`` (loads on every tie cell of the layout) and the
+       ``electrical`` check of ``lde`` and ``lde-eco``

@@ -3,8 +3,16 @@ Fast-attack ECO
 
 The fast-attack revision is a functional ECO on the signed-off base database. Its function
 is given in the specification (Temporal filter, Fast attack) and its register in the
-interface document. The base revision's RTL, scripts and flow stay exactly as they are,
-so that make rebuilds the base database, and the ECO is a stage that starts from it.
+interface document. The base revision's RTL stays exactly as it is, so that make rebuilds
+the base database, and the ECO is a stage that starts from it.
+
+Since release 1.1 the ECO is a change of metal and vias alone: the base carries spare
+cells for it (the floorplan document's "Spare cells"), each new register is a spare flop
+and each new gate a spare gate, and both revisions share every base layer. Release 1.0
+shipped the ECO as new cells placed and routed on the base's routed database; that
+placement ECO stays buildable on the base with spares as the fallback (``make eco-gds
+ECO_METAL=0 ECO_BUILD=build/eco_placed``, sign-off configuration
+``signoff/lde_eco_placed.toml``).
 
 RTL change
 ----------
@@ -40,7 +48,9 @@ Netlist patch
 No tool computes a functional patch, so the ECO stage derives it from the ECO RTL
 (``eco/netlist_patch.py``):
 
-1. The ECO RTL is synthesized with the base's synthesis script.
+1. The ECO RTL is synthesized with the base's synthesis script, kept to the spare cells'
+   types (``SYNTH_CELLS``; ``ECO_SYNTH_CELLS`` in ``eco/eco.mk``), so that every cell that the
+   patch copies has a spare of its type.
 2. Both netlists are simulated with ``scan_en`` at 0 and the same 2,048 random patterns on
    every register output and input port. The ring node's access address holds 0x0025 in
    a third of the patterns and 0x0026 in another third, since random addresses almost
@@ -58,10 +68,13 @@ No tool computes a functional patch, so the ECO stage derives it from the ECO RT
    new registers are held at 0 or 1 takes that net's place. Otherwise the register's
    whole fan-in cone is copied, stopping at taken nets, registers and ports. New
    registers get their cones copied the same way.
-5. Gates of the base that no longer drive anything are removed.
+5. Gates of the base that no longer drive anything are removed by the placement ECO. In
+   the metal-only patch (``--spares``) they keep their cells and their inputs on their nets;
+   only an output net that no cell reads any more is cut.
 6. Loads are counted against each driver's fanout limit in Liberty (8 for the kit's
    cells), with the loads that ``eco/readback.tcl`` adds reserved: a new register joins
-   a clock leaf with room that no other new register has joined, a taken base net is
+   a clock leaf with room that no other new register has joined (in the metal-only
+   patch it takes a spare flop instead, below), a taken base net is
    chosen among equal ones with room, and a new net over the limit
    drives its loads through buffers. Where that buffer would be the ninth load of a full
    base net, base loads move onto the buffer as well, scan inputs first. Clock leaves are
@@ -85,15 +98,45 @@ the sinks that the ECO used. A base tree with eight sinks to a leaf left the rin
 free sinks for the ECO's 12 ring-domain registers (run 020), and three shadow registers on
 one leaf took its slew over the sign-off's limit (run 022).
 
-Layout
-------
+Metal-only layout
+-----------------
+
+In the metal-only patch a new register takes an unused spare flop of its own unit whose
+clock comes from the same gate or port as the base registers beside which synthesis put it
+(the shadow gate for the shadows, the root gate for the pass copy and the filter flag, the
+ungated ring clock for the register file), the spare nearest the base register that it
+resembles most. The spare is already a sink of that branch, in a scan chain, with the
+reset of its domain; the patch only moves its data input from its tie cell to the new
+cone and gives its output the new loads, and the SAT solver proves the new register's next
+state under the ECO register's name. The spare's reset is proved equal to the ECO
+register's before it is taken.
+
+``eco/metal_only.tcl`` applies the patch and the readback to the base's final database,
+whose every cell is locked. Each cell that they make is mapped onto the unused spare of its
+type nearest the mean place of the placed cells that it joins: the spare's inputs leave
+their tie nets for the new cell's nets, its output takes the new cell's output net, and
+the new cell goes. Only nets whose pins changed lose their wires (the patch's, the spares'
+and the tie nets that the spares left), before incremental global routing and detailed
+routing; fillers stay. The stage then compares every cell's name, type, place and
+orientation with the base's and stops if any differs, and lists each spare that it took
+(``spares_used.rpt``). Spares keep their names: a spare renamed to the ECO register's name
+counts as one cell removed and one added in the sign-off's frozen check (run 029).
+
+The sign-off configuration ``signoff/lde_eco.toml`` keeps ``base_layers``, ``clock_tree``,
+``pins``, ``pin_order`` and ``outline`` against the base's final layout with no exception,
+and records cells added, moved, removed and resized (all 0) and the nets routed again
+beside the specification's limit of 300 cells added or moved.
+
+Placement ECO (fallback)
+------------------------
 
 A new flip-flop joins the clock leaf net of the base register that it resembles most among
 those whose leaf no other new register has joined (``cut_threshold`` for
 ``fast_threshold``, ``pass_threshold`` for ``pass_fast_threshold``),
 starts at that register's place, and is stitched into the same scan chain right after
 it. Other new cells start at the mean place of the cells that they connect to. Fillers
-in a 50 um square around each new cell are removed, the new cells are legalized with every base
+in a 50 um square around each new cell are removed, and the unused combinational spares
+in a 30 um square around it with any tie cell left without loads, the new cells are legalized with every base
 cell locked, the gaps are filled again, and only nets whose pins changed lose their wires
 before incremental global routing and detailed routing. The clock tree, the SRAMs, the pins and the outline are not touched. The
 specification limits the disturbance to 300 cells added or moved.

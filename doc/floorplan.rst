@@ -158,6 +158,71 @@ the sign-off times the slow corner with 12% more wire capacitance than the flow'
 estimates. A last stage on the routed database (``flow/route_eco.tcl``) extracts the wires
 as the sign-off does and buffers the slowest long wire of any path still under 0.03 ns.
 
+Spare cells
+-----------
+
+The base carries the spare cells of the fast-attack change, so that the fast-attack
+revision is a change of metal and vias alone (the specification's "Spare cells").
+``flow/spares.tcl`` adds them after the floorplan and before global placement, so that the
+placer counts their area; after global placement it sets each spare beside one of its
+pool's anchor registers, the registers that the change's cells sit beside, and detailed
+placement makes them legal. A spare that legalization puts into an SRAM's halo or into the
+four rows of read-data registers at its pin edge moves out again, and the combinational
+spares and their tie cells are then held in place and marked so that no repair sizes,
+buffers or removes them. ``make check-spares`` reports the pool on a routed layout and
+fails on a spare out of place, an unused spare with an input that no tie cell holds or an
+output on a net, a tie cell over eight loads, a spare flop off its branch, reset, scan
+enable or scan chain, and a type of which a change used more than two thirds.
+
+.. list-table:: Spare pools
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Pool
+     - Clock branch of its flops
+     - Anchors
+     - Spares
+   * - ``u_regfile``
+     - ``ring_clk``, ungated, as ``u_regfile.cut_threshold[0]``
+     - ``u_regfile.cut_threshold``, ``u_ring_node.access_address``
+     - 18 flops, 66 INV, 33 NAND2, 26 NOR2, 8 AOI21, 26 AOI22, 12 OAI21, 53 BUF2, 3 BUF4,
+       4 delay, 4 diodes: 253
+   * - ``u_shadow``
+     - the shadow gate's branch, as ``u_shadow.cfg[732]``
+     - ``u_shadow.cfg[732]`` to ``[743]``, the threshold's shadows
+     - 18 flops, 12 INV, 3 BUF2, 4 delay, 4 diodes: 41
+   * - ``u_map``
+     - the root gate's branch of the pass registers, as ``u_map.pass_threshold[0]``
+     - ``u_map.pass_threshold``
+     - 18 flops, 36 INV, 24 AOI22, 6 BUF2, 4 delay, 4 diodes: 92
+   * - ``u_map.u_filter``
+     - the root gate's branch of the filter pipeline, as ``u_map.u_filter.f9_attack``
+     - ``u_map.u_filter.f9_pooled``, the select's inputs
+     - 2 flops, 42 INV, 32 NAND2, 12 NOR2, 4 AOI21, 40 AOI22, 32 OAI21, 17 BUF2, 4 delay,
+       4 diodes: 189
+
+The 575 spares take 152 tie cells (``sg13g2_tielo``), at most eight loads each, each in the
+group of spares beside one anchor. The spare flops are ``sg13g2_sdfrbpq_1``, the scan flop
+that the design's registers use. Each is clocked from the clock net of its pool's
+reference register before the tree is built, so the tree builder takes it as a sink of
+that branch and clusters it with its neighbours; its reset is the reference register's
+(the ring-domain registers of the register file have none, so theirs is tied high like
+the register's own), its scan enable is ``scan_en``, and scan stitching puts it in a chain
+of its domain like any other flop. Its data input is tied low. The spares are named
+``UNIT.spare_KIND_N`` inside the unit that they serve, and their tie cells
+``UNIT.spare_tie_G_N``.
+
+Each pool holds at least 1.5 times the larger of two needs of each type. The first is the
+fast-attack RTL synthesized onto the spare types (inverter, two buffers, NAND2, NOR2, AOI21,
+AOI22, OAI21, XOR2, XNOR2, MUX2 and the scan flop's functional twin) and patched onto the
+release 1.0 base, with the 46 cells of the readback and the buffers that the 1.0 placement
+ECO's routed layout added in the pool's region (run 027). The second is what the first
+metal-only build took from each pool, since the mapping takes the nearest spare of a type
+and a region's cells draw on the pool beside them (run 028). Synthesis used no XOR2, XNOR2
+or MUX2, so the pool keeps none. Neither the placement ECO's layout nor the metal-only
+builds needed a delay cell or an antenna diode; each pool keeps four of each for repair
+by metal.
+
 Scan
 ----
 

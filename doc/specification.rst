@@ -351,6 +351,32 @@ branches of the inferred clock gates and for the branches below the root gate an
 shadow gate, so a clock with ``L`` leaves has at least ``L`` free sinks. The reserve lets a
 functional ECO join its new registers to existing leaves without a new clock buffer.
 
+Spare cells
+-----------
+
+The base carries the spare cells that the fast-attack revision needs, so that the revision
+is a change of the metal and via layers alone: the same cells in the same places, and every
+base layer shared between the two revisions. The pool serves that change and nothing else,
+and holds at least 1.5 times its need of each type in each region and on each clock
+branch. Its types are these; a logic type that the change does not use is not kept, and
+each pool keeps four delay cells and four antenna diodes for repair by metal:
+
+- scan flops with reset of the type that the design's registers use, each a clocked sink of
+  the branch that a register of the change needs (the ungated ring clock beside the
+  register file, the shadow gate's branch, the pass registers' branch and the filter
+  pipeline's branch), with the reset of its domain, on ``scan_en``, in a scan chain of its
+  domain, and with its data input tied low;
+- inverters, buffers of two strengths, NAND2, NOR2, AOI, OAI, XOR2, XNOR2, MUX2, delay
+  cells and antenna diodes, each with every input tied low and its output open;
+- tie cells of at most eight loads each, beside their loads.
+
+Spares are named inside the unit that they serve (``u_regfile``, ``u_shadow``, ``u_map``,
+``u_map.u_filter``), and stay out of the SRAMs' keep-outs, the rows of read-data registers at
+each SRAM's pin edge and the port registers' places. The fast-attack revision adds, moves,
+removes and resizes no cell: a new register is a spare flop, a new gate a spare gate, and a
+base gate that the change no longer needs keeps its inputs on their nets. Its clock tree,
+SRAMs, pins and outline are the base's, with no exception.
+
 Crossings
 ---------
 

@@ -25,3 +25,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 024,765793b,signoff,0.087,0.000,0.054,,0,1886987,117339,ECO release sign-off repeated on run 023 layouts with the renewed record: SIGNOFF PASS lde-eco (31 passed)
 025,72d23ed,signoff,0.086,0.000,0.054,,0,1883013,117106,"release 1.0: make signoff from a clean clone with the lock beside it, 214 min, exit 0: base SIGNOFF PASS (30 passed), ECO SIGNOFF PASS (31 passed; setup +0.087 ns, 285 cells added, 0 moved), every own check of both passes; the same final DEFs as run 023"
 026,6259abb,drc,,,,,0,,,"the kit's extra DRC rules on the ECO release layout (run 023's GDS, equal to run 025's but for header dates): all six decks 0 markers; PASS drc in 19046 s beside run 025; the base release layout not run"
+027,ed2f642,synth,,,,,,,266,"the fast-attack RTL synthesized onto the spare types and patched onto release 1.0's base (trial, synthesis script copy ahead of c755e2d): 37 registers, 180 gates, 49 fanout buffers, no XOR2/XNOR2/MUX2; readback in spare types 46 cells; sizes the first pools (508 spares)"
+028,199e5df,eco,0.05,,,,0,,,"first base with spares (995c5d1, 508 spares) and first metal-only revision: 37 spare flops and 234 spare gates used, 0 cells added/removed/moved/resized, 524 nets routed again with 0 violations; frozen base_layers PASS (nets_rerouted 698); own checks pass; power 105.487 mW, idle 1.51%/1.74%; the later 1.5x margin test fails 8 types"
+029,199e5df,eco,,,,,0,,,"spare trial, frozen only: base_layers PASS with a renamed spare, but the rename counts as 1 cell added and 1 removed; spares keep their names"
+030,995c5d1,signoff,,,-0.021,,,,,"sign-off of run 028's base, stopped at 21:00 after a make target rebuilt build/lde under it: hold -0.021 ns at the fast corner into an SRAM data input (func and shift); equiv, structure, electrical pass; no record"
