@@ -223,6 +223,61 @@ or MUX2, so the pool keeps none. Neither the placement ECO's layout nor the meta
 builds needed a delay cell or an antenna diode; each pool keeps four of each for repair
 by metal.
 
+The pool's cost, release 1.0's base (run 025's layout; its clock tree from the flow's log
+of runs 022 and 023, whose final DEF is the same) against base 1.1 (run 033, the clean ``make
+signoff`` of release 1.1):
+
+.. list-table:: Cost of the spare pool
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base 1.0
+     - Base 1.1, with spares
+   * - Placed cells, cell area
+     - 117,106, 1,883,013 um2
+     - 117,674, 1,890,830 um2 (+0.4%)
+   * - Utilization, starting and final
+     - 61.9%, 67.3%
+     - 61.9%, 67.4%
+   * - ``core_clk`` tree: sinks, buffers, leaf buffers
+     - 13,960 sinks, 2,452 buffers, 2,071 leaves
+     - 13,998 sinks, 2,727 buffers, 2,280 leaves
+   * - ``core_clk`` latency and skew after the tree (flow's estimate)
+     - 1.751 to 1.922 ns, 171 ps
+     - 1.917 to 2.045 ns, 128 ps
+   * - ``ring_clk`` tree: sinks, buffers, leaf buffers
+     - 887 sinks, 161 buffers, 127 leaves
+     - 905 sinks, 163 buffers, 131 leaves
+   * - ``ring_clk`` latency after the tree (flow's estimate)
+     - 1.240 to 1.263 ns
+     - 1.003 to 1.016 ns
+   * - Worst clock insertion, slow corner (own check)
+     - 1.871 ns
+     - 2.028 ns
+   * - Clock slew at sign-off, typical corner
+     - 116.9 ps
+     - 122.7 ps
+   * - Setup and hold slack at sign-off
+     - +0.086 ns, +0.054 ns
+     - +0.191 ns, +0.044 ns
+   * - Full-load power of the cells, typical corner (own check)
+     - 106.98 mW
+     - 107.88 mW (+0.8%)
+   * - Clock share of it, full load and idle
+     - 24.69 mW, 0.763 mW
+     - 25.82 mW, 0.965 mW
+   * - Idle power, no input and display off (own check)
+     - 1.579 mW (1.48%), 1.829 mW (1.71%)
+     - 1.793 mW (1.66%), 2.044 mW (1.89%)
+
+The 56 spare flops are clocked sinks (38 on ``core_clk``, 18 on ``ring_clk``), so they and
+their leaves cost clock power at every load; the combinational spares are tied and switch
+nothing. The core tree grew by 275 buffers and 209 leaves for its 38 new sinks: the tree
+builder clustered a different placement, and the post-tree step made 1,421 leaf buffers
+stronger where 1.0's made 581. That growth was not traced further. Idle power stays far
+below the specification's 15% of full load.
+
 Scan
 ----
 

@@ -97,6 +97,9 @@ Revisions
 The block ships in two revisions with the same outline, pins, SRAM places and clock tree.
 The base revision is the signed-off layout. The fast-attack revision is the base layout
 with the ECO of the ECO document applied, and it awaits the back panel's flicker approval.
+Since release 1.1 the base carries spare cells for that ECO, and the fast-attack revision
+differs from the base only in its metal and via layers: every cell, its place and every
+base layer are the same in both, so its masks can follow the base's.
 
 .. list-table::
    :header-rows: 1
@@ -124,11 +127,13 @@ with the ECO of the ECO document applied, and it awaits the back panel's flicker
 Software that never writes ``FAST_THRESHOLD`` sees no difference between the revisions
 except the readback of 0x0025 and 0x0026.
 
-The fast-attack revision's 37 new registers are new sinks of the unchanged clock tree.
-Each joins an existing leaf of its own clock, on the free sink that the base's tree keeps
-on every leaf, so no leaf of either revision drives more than Liberty's fanout limit of 8.
+In release 1.1 the fast-attack revision's 37 new registers are 37 of the base's 56 spare
+flops, which are sinks of the tree in both revisions, so the tree is the same cell for
+cell and no leaf of either revision drives more than Liberty's fanout limit of 8. In
+release 1.0 they were new registers on the free sinks that the base's tree keeps on every
+leaf.
 
-.. list-table:: Power at the typical corner, 128 MHz, release 1.0 layouts (run 025)
+.. list-table:: Power at the typical corner, 128 MHz, release 1.1 layouts (run 033)
    :header-rows: 1
 
    * - Revision
@@ -137,19 +142,22 @@ on every leaf, so no leaf of either revision drives more than Liberty's fanout l
      - Display off, cells
      - SRAMs at full load (estimate)
    * - Base
-     - 106.98 mW
-     - 1.579 mW (1.48%)
-     - 1.829 mW (1.71%)
+     - 107.88 mW
+     - 1.793 mW (1.66%)
+     - 2.044 mW (1.89%)
      - 1.14 mW
    * - Fast attack
-     - 107.05 mW
-     - 1.590 mW (1.49%)
-     - 1.839 mW (1.72%)
+     - 107.90 mW
+     - 1.798 mW (1.67%)
+     - 2.049 mW (1.90%)
      - 1.14 mW
 
 The idle limit is 15% of full load. These figures come from the own power check that
-release 1.0's ``make signoff`` ran on each layout (run 025). The SRAMs' share rests on
-their Liberty tables and behavioral models and is an estimate.
+release 1.1's ``make signoff`` ran on each layout (run 033). Idle power with no input rose
+by about 0.2 mW from release 1.0's 1.579 mW (base) and 1.590 mW (fast attack) (run 025),
+mostly in the clock tree, which is larger on the base with spares; the floorplan
+document's "Spare cells" gives the whole cost. The SRAMs' share rests on their Liberty tables and behavioral models
+and is an estimate.
 
 Views
 -----

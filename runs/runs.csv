@@ -29,3 +29,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 028,199e5df,eco,0.05,,,,0,,,"first base with spares (995c5d1, 508 spares) and first metal-only revision: 37 spare flops and 234 spare gates used, 0 cells added/removed/moved/resized, 524 nets routed again with 0 violations; frozen base_layers PASS (nets_rerouted 698); own checks pass; power 105.487 mW, idle 1.51%/1.74%; the later 1.5x margin test fails 8 types"
 029,199e5df,eco,,,,,0,,,"spare trial, frozen only: base_layers PASS with a renamed spare, but the rename counts as 1 cell added and 1 removed; spares keep their names"
 030,995c5d1,signoff,,,-0.021,,,,,"sign-off of run 028's base, stopped at 21:00 after a make target rebuilt build/lde under it: hold -0.021 ns at the fast corner into an SRAM data input (func and shift); equiv, structure, electrical pass; no record"
+031,245c49e,signoff,0.191,0.000,0.044,,0,1890830,117674,"base 1.1 (575 spares) and its metal-only fast-attack revision built from 3bb8cb4 in an empty build folder; records renewed by signoff run --record --only on the layout and timing checks of each (goals failed without the bench); ECO 0 cells added/moved/removed/resized, 667 nets rerouted, frozen base_layers and clock_tree 0 changes"
+032,3bb8cb4,eco,0.191,,0.043,,0,,,"fallback placement ECO on base 1.1: 286 cells added, 53 base gates and 449 unused spares and ties removed, 704 nets rerouted, 0 DRC; frozen (37 excepted sinks), slack and electrical PASS; not shipped"
+033,245c49e,signoff,0.191,0.000,0.042,,0,1890830,117674,"release 1.1: make signoff from a clean clone, 112 min, exit 0: base SIGNOFF PASS (30 passed), metal-only fast attack SIGNOFF PASS (31 passed; 0 cells added, moved, removed or resized; base_layers, clock_tree, pins, pin_order, outline unchanged); every own check of both passes; the same final DEFs as run 031"
+034,f770f6c,drc,,,,,0,,,"the kit's extra DRC rules on base 1.1's release layout (run 031's GDS, equal to run 033's but for header dates): main deck and all six extra decks 0 markers; PASS drc in 7534 s"

@@ -6,127 +6,139 @@ monochrome image for the back panel, whose level is a blurred, temporally filter
 the local peaks of the previous frame. It is one flat block in IHP SG13G2 at 128 MHz,
 with four pixel lanes, about 117,000 placed standard cells and 15 single-port SRAMs. It
 ships in two revisions: the base revision, and the fast-attack revision, which adds fast
-attack to the temporal filter as a functional ECO on the base's routed database.
+attack to the temporal filter as a functional ECO on the base's routed database. Since
+release 1.1 the base carries 575 spare cells for that ECO, and the fast-attack revision is
+a change of the metal and via layers alone.
 
 ![Routed layout](doc/layout_routed.png)
 
 ## Status
 
-Closed: release 1.0, commit `72d23ed` (tag `release-1.0`). One `make signoff` from a clean
-clone of that commit, with `build/` empty and the lock file beside the clone, built both
-revisions from the RTL to GDS, ran `signoff run --release` on each and every own check on
-each layout (run 025). Both revisions ended in SIGNOFF PASS, and every own check of both
-passed. The base's clock tree keeps one free sink on every leaf, and the fast-attack
-revision's 37 new registers use 37 of them. The base's RTL is frozen at commit `eff6a97`.
+Closed: release 1.1, commit `245c49e`. One `make signoff` from a clean clone of that
+commit, with `build/` empty and the lock file beside the clone, built both revisions from
+the RTL to GDS, ran `signoff run --release` on each and every own check on each layout, in
+112 minutes (run 033). Both revisions ended in SIGNOFF PASS, and every own check of both
+passed. The fast-attack revision takes 37 spare flops and 236 spare gates of the base and
+adds, moves, removes and resizes no cell: its frozen check against the base finds no
+change in the base layers, the clock tree, the pins, their order or the outline. The
+base's RTL is frozen at commit `eff6a97`. The kit's extra DRC rules found 0 markers on
+base 1.1's release layout (run 034). CI on commit `245c49e`: 25 passed, 0 failed, in 13
+minutes.
 
-Open: the kit's extra DRC rules on the base's release layout, and density and fill
-(Open items). The extra rules found nothing on the fast-attack revision's release layout,
-which holds the base's layout outside the ECO's cells (run 026, commit `6259abb`). CI on
-commit `2469224`: 22 passed, 0 failed.
+Open: the kit's extra DRC rules on the fast-attack revision's release layout (run 035, in
+progress), and density and fill (Open items).
 
 ## Base revision
 
-Every figure comes from run 025, the clean `make signoff` of commit `72d23ed` (release 1.0).
+Every figure comes from run 033, the clean `make signoff` of commit `245c49e` (release
+1.1), unless the row names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.086 ns (func), hold +0.054 ns (worst, func at the fast corner) |
-| Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow, typical and fast corners (shift setup +2.976 ns) |
-| Port budgets | input and output delays of the specification, from the mean clock arrival | met in both modes at every corner; port register skew 0.123 ns (limit 0.5) |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, 0.23 ns uncertainty | 7.8125 ns | setup slack +0.191 ns (func), hold +0.044 ns (worst, func and shift at the fast corner) |
+| Ring clock, scan shift | 37.037 ns, 40 ns | met in both modes at the slow, typical and fast corners (shift setup +2.819 ns) |
+| Port budgets | input and output delays of the specification, from the mean clock arrival | met in both modes at every corner; port register skew 0.093 ns (limit 0.5) |
 | Latency, pixel in to front and back out | fixed, at most 20 clocks | 20 clocks, front and back equal |
 | Front pixels per 1,000 valid input clocks | at least 4,000 | 4,000 |
-| Clock insertion delay | at most 3.0 ns, slow corner | 1.871 ns worst of 14,862 clock pins (own check) |
-| Clock slew | at most 150 ps, typical corner | 116.9 ps |
-| Clock leaf reserve | one free sink on every leaf | `core_clk` 2,064 leaves, 2,552 free sinks; `ring_clk` 127 leaves, 129 free sinks; fewest on a leaf 1 (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.48% with no input, 1.71% with display off (106.98 mW full load, typical corner, own power check) |
+| Clock insertion delay | at most 3.0 ns, slow corner | 2.028 ns worst of 14,918 clock pins (own check) |
+| Clock slew | at most 150 ps, typical corner | 122.7 ps |
+| Clock leaf reserve | one free sink on every leaf | `core_clk` 2,274 leaves, 4,194 free sinks; `ring_clk` 131 leaves, 143 free sinks; fewest on a leaf 1 (own check) |
+| Spare cells | the fast-attack change's types, at least 1.5 times its need per pool; ties at most 8 loads | 575 spares in four pools (56 flops, 519 gates, delay cells and diodes), 152 tie cells, most loads on a tie cell 8 (own check) |
+| Idle standard-cell power | at most 15% of full load | 1.66% with no input, 1.89% with display off (107.88 mW full load, typical corner, own power check) |
 | Static IR drop | at most 3% per rail | 0.11% |
 | Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 |
-| Starting utilization | 62% | 61.9% (67.3% after placement, repair and the tree) |
-| Standard cells | about 110,000 | 101,213 synthesized, 117,106 placed |
+| Starting utilization | 62% | 61.9% (67.4% after placement, repair and the tree) |
+| Standard cells | about 110,000 | 101,213 synthesized; 117,674 placed, the 575 spares and 152 spare ties included |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck; the extra rules not run on this layout) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 034) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT |
 
-Full-load power at sign-off is 119.0 mW on the sign-off's workload; the own power check
-gives 106.98 mW on the workload case's active part. The SRAMs' share of power rests on
-their behavioral models and Liberty tables and is an estimate (1.14 mW at full load).
+Full-load power at sign-off is 120.05 mW on the sign-off's workload; the own power check
+gives 107.88 mW on the workload case's active part. The SRAMs' share of power rests on
+their behavioral models and Liberty tables and is an estimate (1.14 mW at full load). The
+spares' cost against release 1.0's base (cell area +0.4%, clock tree, power) is in the
+floorplan document ("Spare cells").
 
 ## Fast-attack revision
 
-The fast-attack revision keeps every figure of the base that the ECO does not touch:
-outline, pins, SRAM places and orientations, and the clock tree's cells and places (frozen
-check). Every figure below comes from run 025, the ECO layout that the same `make signoff`
-of commit `72d23ed` built on the base layout above; the extra DRC rules' result comes from
-run 026 (commit `6259abb`), on the same layout.
+The fast-attack revision is base 1.1 with the ECO made in metal on the base's spares: the
+same cells in the same places, with only metal and via layers changed. Every figure below
+comes from run 033, the ECO layout that the same `make signoff` of commit `245c49e` built on
+the base layout above.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Cell disturbance | at most 300 cells added or moved | 285 added, 0 moved (52 removed, 0 resized) |
-| Clock tree, SRAMs, pins, outline | unchanged | frozen check: 0 changes; the 37 new registers are the only new sinks |
-| New registers on existing clock leaves | every one on a leaf of its own domain, no leaf over the fanout limit | 37 of 37, each on a leaf that no other new register joined; used 25 of `core_clk`'s 2,552 and 12 of `ring_clk`'s 129 free sinks; worst fanout 8 (limit 8) |
-| Core and ring clocks, every mode and corner | met | setup +0.087 ns (func, slow), hold +0.054 ns (func, fast) |
-| Clock slew | at most 150 ps, typical corner | 138.5 ps |
-| Clock insertion delay | at most 3.0 ns, slow corner | 1.888 ns worst (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.49% with no input, 1.72% with display off (107.05 mW full load, typical corner, own power check) |
+| Cell disturbance | at most 300 cells added or moved | 0 added, 0 moved, 0 removed, 0 resized; 667 nets routed again (frozen check) |
+| Base layers, clock tree, SRAMs, pins, outline | unchanged | frozen check against the base: `base_layers`, `clock_tree`, `pins`, `pin_order`, `outline` 0 changes, with no exception |
+| Spares used | within the pool | 37 of 56 spare flops and 236 of 519 spare gates: 104 of 253 in `u_regfile`, 100 of 189 in `u_map.u_filter`, 49 of 92 in `u_map`, 20 of 41 in `u_shadow`; every type within the 1.5 margin (own check) |
+| New registers on existing clock leaves | every one on a leaf of its own branch, no leaf over the fanout limit | 37 of 37 on spare flops that the base clocks from the branch that each needs; the tree against the base: leaves, sinks and free sinks +0; worst fanout 8 (limit 8) |
+| Core and ring clocks, every mode and corner | met | setup +0.191 ns (func, slow), hold +0.042 ns (func and shift, fast); shift setup +1.002 ns |
+| Clock slew | at most 150 ps, typical corner | 122.7 ps |
+| Clock insertion delay | at most 3.0 ns, slow corner | 2.030 ns worst (own check) |
+| Idle standard-cell power | at most 15% of full load | 1.67% with no input, 1.90% with display off (107.90 mW full load, typical corner, own power check) |
 | Static IR drop | at most 3% per rail | 0.11% |
-| Floorplan and scan targets | as in the base | 0 failed; scan shift through 17 chains |
+| Floorplan and scan targets | as in the base | 0 failed; scan shift through 17 chains and 14,888 flops, the 37 used spare flops among them |
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 026) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: run 035, in progress |
 
-The ECO's cells on the ECO layout (red), between the SRAMs (blue), from `make eco-picture`:
+The spares that the ECO took (red) and those left (green), between the SRAMs (blue), on the
+fast-attack layout, from `make eco-picture`:
 
-![ECO cells](doc/eco_placed.png)
+![Spares used and unused](doc/eco_spares.png)
 
-## Release
+The placement ECO of release 1.0 stays buildable on base 1.1 as the fallback (`make eco-gds
+ECO_METAL=0 ECO_BUILD=build/eco_placed`): 286 cells added and 0 moved, with its frozen,
+slack and electrical checks passing (run 032). It is not shipped.
 
-Release 1.0 is commit `72d23ed`, tagged `release-1.0`. Its `make signoff` (run 025, from a
-clean clone with `build/` empty, 214 minutes) ended:
+## Releases
 
-```
-SIGNOFF PASS lde: 30 passed; not applicable: frozen, rebuilt, levels, faults
-SIGNOFF PASS lde-eco: 31 passed; not applicable: rebuilt, levels, faults
-```
+| Release | Commit | `make signoff` run | What it holds | Open |
+|---|---|---|---|---|
+| 1.0 | `72d23ed` | run 025: clean clone, 214 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base; fast attack as a placement ECO on the base's routed database (285 cells added, 52 removed) | the kit's extra DRC rules on the base's release layout; density and fill |
+| 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | the kit's extra DRC rules on the fast-attack layout (run 035); density and fill |
 
-and every own check of both layouts passed (insertion delay, clock reserve, floorplan and
-scan targets, scan shift, four-state run, power and equivalence). Its layouts are the same
-as run 023's (the same final DEFs, and the same GDS but for the header dates), from which
-the figures above first came. The two sign-offs run one after the other: the ECO's held up
-to 21.4 GB of the machine's 47 GB, so two side by side would leave too little margin
-(run 025).
+Each release is named by its commit; the repository holds no release tags. Release 1.0's
+row is as it was released. Release 1.1's layouts are the same as run 031's (the same
+final DEFs, and the same GDS but for the header dates), on which the records were renewed
+and the extra rules ran. The two sign-offs run one after the other: one held up to 21.4
+GB of the machine's 47 GB in run 025, so two side by side would leave too little margin.
 
-The hand-off views of both revisions (`make views`, `make eco-views`) were built from the
-release layouts in the same clone: GDS, netlist, SDC of each mode, abstract LEF, and SPEF
-and Liberty for the slow, typical and fast corners, each Liberty view written in a session
-with only its corner loaded. The layout pictures in `doc/` were drawn again from the same
-layouts. Integration notes, with the power of each revision, are in `doc/integration.rst`.
+The hand-off views of both revisions (`make views`, `make eco-views`) were built from
+release 1.1's layouts in the same clone: GDS, netlist, SDC of each mode, abstract LEF, and
+SPEF and Liberty for the slow, typical and fast corners, each Liberty view written in a
+session with only its corner loaded. The layout pictures in `doc/` were drawn again from
+run 031's layouts, whose final DEFs are release 1.1's. Integration notes, with the power of each revision, are in
+`doc/integration.rst`.
 
 ## Open items
 
-- The kit's extra DRC rules (`signoff run signoff/lde_extra_rules.toml --only drc`) have
-  not run on the base's release layout: they take about four hours and could not run
-  beside the release's sign-offs for memory. They last ran on run 017's base layout (run
-  021, 0 markers in all six decks). On the fast-attack revision's release layout
-  (`signoff/lde_eco_extra_rules.toml`) they found 0 markers in all six decks (run 026);
-  that layout is the base's outside the ECO's 285 added and 52 removed cells and their
-  wires.
+- The kit's extra DRC rules (`signoff run signoff/lde_eco_extra_rules.toml --only drc`) on
+  the fast-attack revision's release 1.1 layout: run 035 is in progress. A first attempt
+  beside the release run lost a deck to the out-of-memory killer and was stopped. On the
+  base's release 1.1 layout all six decks found 0 markers (run 034); the fast-attack
+  layout has the same cells and differs only in metal and vias.
 - Density rules were not run on either revision and no metal fill is drawn; the chip's
   fill and density check are expected to cover the block (integration notes).
 - Mutants that survive in both revisions: a bit of the vertical interpolator's slope
   product that cannot reach an output, and three lost resets of registers written before
   use (`u_map.u_filter.f10_block`, `u_input.in_pixel`, `u_lanes.back_waiting`).
 - The ECO patch's proofs cover the nets it takes from the base and the ends it reaches;
-  the 33 readback cells of `eco/readback.tcl` are proved only by the sign-off's equiv
+  the 46 readback cells of `eco/readback.tcl` are proved only by the sign-off's equiv
   check and the own equivalence check.
 - The reference model holds the pass latch at 13 clocks after a frame's last valid input,
   as measured on the RTL; the `overrun` case tests loads 12 and 13 clocks after a frame,
   with stalls off, and a load in the middle of the ECO's filter pass is not exercised.
-- The base's `record` check compares with the figures recorded from run 013's layout
-  (`runs/signoff.csv`); every figure of run 025 lies within its 2%.
-- The sign-off's `rtl` check leaves 1,522 of 48,449 compare points of each revision to
-  20,000 random cycles; the own equivalence check proves the whole netlist of each.
+- The sign-off's `rtl` check leaves 1,524 of 48,449 compare points of the base and 1,537
+  of 48,560 of the fast attack to 20,000 random cycles (run 033); the own equivalence
+  check proves the whole netlist of each.
+- The records of both revisions were renewed with `--record --only` on the layout and
+  timing checks (run 031); the bench's recorded figures are older, and equal to run 033's.
+- The spare pools hold no XOR2, XNOR2 or MUX2, since the fast-attack change synthesized
+  onto the spare types used none; a later change that needs them must build them from
+  the NAND, NOR, AOI and OAI spares.
 
 ## Layout of the repository
 
@@ -138,8 +150,8 @@ layouts. Integration notes, with the power of each revision, are in `doc/integra
 | `tb/` | Self-checking top-level testbench |
 | `tests/` | Generated test cases, project tests and CI scripts |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and views |
-| `eco/` | The fast-attack revision: RTL, model and bench patches, netlist patch and ECO layout stage |
+| `flow/` | Floorplan, power grid, spare cells, scan, placement, clock tree, routing and views |
+| `eco/` | The fast-attack revision: RTL, model and bench patches, netlist patch, the metal-only stage on the spares and the placement ECO stage (fallback) |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations of both revisions and the locked limits |
 | `runs/` | Run table, run records and the recorded sign-off figures |
@@ -156,13 +168,15 @@ link to a scratch folder.
 
 | Command | Result |
 |---|---|
-| `make synth floorplan place cts grt route route-eco final gds` | Each stage's database and DEF of the base revision in `build/lde/`; `route-eco` mends the last setup misses on the routed database |
-| `make eco-source eco-gds` | The ECO sources in `build/eco/src/`, and the ECO layout from the base's final database in `build/eco/` |
+| `make synth floorplan place cts grt route route-eco hold-eco final gds` | Each stage's database and DEF of the base revision in `build/lde/`; `route-eco` and `hold-eco` mend the last setup misses (slow corner) and hold misses (fast corner) on the routed database |
+| `make eco-source eco-gds` | The ECO sources in `build/eco/src/`, and the fast-attack layout made in metal on the base's spares in `build/eco/` |
+| `make eco-gds ECO_METAL=0 ECO_BUILD=build/eco_placed` | The fallback: the fast-attack change as new cells placed and routed on the base's final database (`signoff/lde_eco_placed.toml`) |
+| `make spare-trial` | A change of two spares in metal on the base and the sign-off's frozen check of it |
 | `make views`, `make eco-views` | GDS, netlist, SDC per mode, abstract LEF, and SPEF and Liberty per corner of each revision |
-| `make picture`, `make eco-picture` | `doc/layout_placed.png` and `doc/layout_routed.png`; `doc/eco_placed.png`, the ECO's cells on the ECO layout |
+| `make picture`, `make eco-picture` | `doc/layout_placed.png` and `doc/layout_routed.png`; `doc/eco_spares.png`, the spares used and left on the fast-attack layout (`doc/eco_placed.png` with `ECO_METAL=0`) |
 | `make model-check` | Reference tables against gamma 2.2 and the front and back product |
 | `make bench`, `make eco-bench` | Lock, design and bench checks of the sign-off command, for each revision |
-| `make check-insertion check-reserve check-floorplan` | Layout checks of the base: insertion delay, free sinks on every clock leaf, floorplan and scan targets |
+| `make check-insertion check-reserve check-spares check-floorplan` | Layout checks of the base: insertion delay, free sinks on every clock leaf, the spare pools, floorplan and scan targets |
 | `make scan-shift four-state power equivalence` | Netlist checks of the base: every scan chain, unknowns after reset, idle power, equivalence with the RTL |
 | `make eco-checks` | The same checks on the ECO layout, with the clock leaves held to the fanout limit and the sinks that the ECO used |
 | `make signoff` | Both revisions from the checkout to GDS, the sign-off command with the release bars on each, and every own check (`make signoff-base`, `make signoff-eco` for one) |
@@ -171,4 +185,5 @@ link to a scratch folder.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The kit's extra DRC
 rules run on their own with `signoff run signoff/lde_extra_rules.toml --only drc` (base)
 and `signoff run signoff/lde_eco_extra_rules.toml --only drc` (fast attack), outside CI
-and `make signoff`; each takes about four hours.
+and `make signoff`; each took about two hours beside other runs on release 1.1's layouts
+(runs 034 and 035), and up to 7.3 GB in one process.
