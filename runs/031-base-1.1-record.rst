@@ -59,3 +59,38 @@ grid, antenna, ir, drc, lvs) ran in the release runs.
 The base's record before this run held run 013's figures (setup +0.095 ns, hold +0.070 ns,
 117.20 mW, 1,874,000 um2); the ECO's held the placement ECO's (285 cells added or moved, 52
 removed). Commit ``245c49e`` holds the new figures.
+
+The clock tree before and after the spares, from the flow's tree step (slow corner,
+estimated wires) and the own checks; release 1.0's from runs 022, 023 and 025, whose base
+layouts are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.0
+     - Base 1.1
+   * - ``core_clk`` sinks, buffers, leaf buffers
+     - 13,960, 2,452, 2,071
+     - 13,998, 2,727, 2,280
+   * - ``core_clk`` latency, skew
+     - 1.751 to 1.922 ns, 171 ps
+     - 1.917 to 2.045 ns, 128 ps
+   * - ``ring_clk`` sinks, buffers, leaf buffers
+     - 887, 161, 127
+     - 905, 163, 131
+   * - ``ring_clk`` latency
+     - 1.240 to 1.263 ns
+     - 1.003 to 1.016 ns
+   * - Leaf buffers made stronger after the tree
+     - 581
+     - 1,421
+   * - Worst insertion, slow corner, ``core_clk`` / ``ring_clk`` (own check)
+     - 1.871 ns / 1.251 ns
+     - 2.028 ns / 0.966 ns
+   * - Free sinks ``core_clk`` / ``ring_clk`` (own check)
+     - 2,552 / 129
+     - 4,194 / 143
+
+The pool's cost in area, utilization and power is in the floorplan document ("Spare
+cells").
