@@ -33,4 +33,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 032,3bb8cb4,eco,0.191,,0.043,,0,,,"fallback placement ECO on base 1.1: 286 cells added, 53 base gates and 449 unused spares and ties removed, 704 nets rerouted, 0 DRC; frozen (37 excepted sinks), slack and electrical PASS; not shipped"
 033,245c49e,signoff,0.191,0.000,0.042,,0,1890830,117674,"release 1.1: make signoff from a clean clone, 112 min, exit 0: base SIGNOFF PASS (30 passed), metal-only fast attack SIGNOFF PASS (31 passed; 0 cells added, moved, removed or resized; base_layers, clock_tree, pins, pin_order, outline unchanged); every own check of both passes; the same final DEFs as run 031"
 034,f770f6c,drc,,,,,0,,,"the kit's extra DRC rules on base 1.1's release layout (run 031's GDS, equal to run 033's but for header dates): main deck and all six extra decks 0 markers; PASS drc in 7534 s"
+035,f770f6c,drc,,,,,0,,,"the kit's extra DRC rules on the metal-only fast-attack release 1.1 layout (run 031's GDS, equal to run 033's but for header dates): main deck and all six extra decks 0 markers; PASS drc in 9585 s; a first attempt lost its extra0 deck to the out-of-memory killer at 23:20 and was stopped"
 036,b708bce,check,,,,,,,,"the spare-pool check on release 1.0's base, rebuilt from 72d23ed (final DEF f39b61b2, release 1.0's): FAIL, 5 failed (no spare cells, each of the four pools empty)"

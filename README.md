@@ -21,12 +21,11 @@ the RTL to GDS, ran `signoff run --release` on each and every own check on each 
 passed. The fast-attack revision takes 37 spare flops and 236 spare gates of the base and
 adds, moves, removes and resizes no cell: its frozen check against the base finds no
 change in the base layers, the clock tree, the pins, their order or the outline. The
-base's RTL is frozen at commit `eff6a97`. The kit's extra DRC rules found 0 markers on
-base 1.1's release layout (run 034). CI on commit `245c49e`: 25 passed, 0 failed, in 13
-minutes.
+base's RTL is frozen at commit `eff6a97`. The kit's extra DRC rules found 0 markers in
+all six decks on both release 1.1 layouts (runs 034 and 035). CI on commit `f82596d`: 25
+passed, 0 failed, in 13 minutes.
 
-Open: the kit's extra DRC rules on the fast-attack revision's release layout (run 035, in
-progress), and density and fill (Open items).
+Open: density and fill (Open items).
 
 ## Base revision
 
@@ -82,7 +81,7 @@ the base layout above.
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: run 035, in progress |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 035) |
 
 The spares that the ECO took (red) and those left (green), between the SRAMs (blue), on the
 fast-attack layout, from `make eco-picture`:
@@ -98,7 +97,7 @@ slack and electrical checks passing (run 032). It is not shipped.
 | Release | Commit | `make signoff` run | What it holds | Open |
 |---|---|---|---|---|
 | 1.0 | `72d23ed` | run 025: clean clone, 214 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base; fast attack as a placement ECO on the base's routed database (285 cells added, 52 removed) | the kit's extra DRC rules on the base's release layout; density and fill |
-| 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | the kit's extra DRC rules on the fast-attack layout (run 035); density and fill |
+| 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | density and fill |
 
 Each release is named by its commit; the repository holds no release tags. Release 1.0's
 row is as it was released. Release 1.1's layouts are the same as run 031's (the same
@@ -115,11 +114,6 @@ run 031's layouts, whose final DEFs are release 1.1's. Integration notes, with t
 
 ## Open items
 
-- The kit's extra DRC rules (`signoff run signoff/lde_eco_extra_rules.toml --only drc`) on
-  the fast-attack revision's release 1.1 layout: run 035 is in progress. A first attempt
-  beside the release run lost a deck to the out-of-memory killer and was stopped. On the
-  base's release 1.1 layout all six decks found 0 markers (run 034); the fast-attack
-  layout has the same cells and differs only in metal and vias.
 - Density rules were not run on either revision and no metal fill is drawn; the chip's
   fill and density check are expected to cover the block (integration notes).
 - Mutants that survive in both revisions: a bit of the vertical interpolator's slope
@@ -185,5 +179,7 @@ link to a scratch folder.
 CI runs `.ci/run`, which installs what it needs and calls `make ci`. The kit's extra DRC
 rules run on their own with `signoff run signoff/lde_extra_rules.toml --only drc` (base)
 and `signoff run signoff/lde_eco_extra_rules.toml --only drc` (fast attack), outside CI
-and `make signoff`; each took about two hours beside other runs on release 1.1's layouts
-(runs 034 and 035), and up to 7.3 GB in one process.
+and `make signoff`; on release 1.1's layouts they took 2 hours 6 minutes (base, run 034)
+and 2 hours 40 minutes (fast attack, run 035) beside other runs, up to 7.4 GB in one
+process. Run beside a sign-off's DRC and LVS, they can run the machine out of memory
+(run 035's first attempt).
