@@ -109,8 +109,8 @@ The hand-off views of both revisions (`make views`, `make eco-views`) were built
 release 1.1's layouts in the same clone: GDS, netlist, SDC of each mode, abstract LEF, and
 SPEF and Liberty for the slow, typical and fast corners, each Liberty view written in a
 session with only its corner loaded. The layout pictures in `doc/` were drawn again from
-run 031's layouts, whose final DEFs are release 1.1's. Integration notes, with the power of each revision, are in
-`doc/integration.rst`.
+run 031's layouts, whose final DEFs are release 1.1's. The integration notes in `doc/`
+give the power of each revision.
 
 ## Open items
 
