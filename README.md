@@ -14,18 +14,37 @@ a change of the metal and via layers alone.
 
 ## Status
 
-Closed: release 1.1, commit `245c49e`. One `make signoff` from a clean clone of that
-commit, with `build/` empty and the lock file beside the clone, built both revisions from
-the RTL to GDS, ran `signoff run --release` on each and every own check on each layout, in
-112 minutes (run 033). Both revisions ended in SIGNOFF PASS, and every own check of both
-passed. The fast-attack revision takes 37 spare flops and 236 spare gates of the base and
-adds, moves, removes and resizes no cell: its frozen check against the base finds no
-change in the base layers, the clock tree, the pins, their order or the outline. The
-base's RTL is frozen at commit `eff6a97`. The kit's extra DRC rules found 0 markers in
-all six decks on both release 1.1 layouts (runs 034 and 035). CI on commit `f82596d`: 25
-passed, 0 failed, in 13 minutes.
+Every figure in this README comes from release 1.1's runs unless a row names another:
+run 033, the clean `make signoff` of commit `245c49e`; runs 034 and 035, the kit's extra
+DRC rules (configuration of commit `f770f6c`, unchanged since `6259abb`) on run 031's
+layouts, whose final DEFs are run 033's; and CI on commit `f82596d`. Later commits change
+documents and run records only.
 
-Open: density and fill (Open items).
+Closed:
+
+- Release 1.1, commit `245c49e`. One `make signoff` from a clean clone of that commit,
+  with `build/` empty and the lock file beside the clone, built both revisions from the
+  RTL to GDS, ran `signoff run --release` on each and every own check on each layout, in
+  112 minutes (run 033). Both revisions ended in SIGNOFF PASS (base 30 checks passed,
+  fast attack 31), and every own check of both passed.
+- The fast-attack revision as a change of metal and vias alone: it takes 37 spare flops
+  and 236 spare gates of the base and adds, moves, removes and resizes no cell; its frozen
+  check against the base, with no exception, finds no change in the base layers, the
+  clock tree, the pins, their order or the outline (run 033).
+- The kit's extra DRC rules: 0 markers in all six decks on both release 1.1 layouts
+  (run 034 base, run 035 fast attack).
+- The recorded sign-off figures of both revisions, renewed on base 1.1 (run 031, commit
+  `245c49e`); the spare-pool check, seen to fail on release 1.0's base (run 036).
+- CI on commit `f82596d`: 25 passed, 0 failed, in 13 minutes.
+- The base's RTL is frozen at commit `eff6a97`.
+
+Open (details under Open items):
+
+- Density rules and metal fill: not run and not drawn on either revision.
+- Four mutants survive in both revisions (run 033).
+- The sign-off's `rtl` check leaves about 1,530 compare points of each revision to random
+  cycles (run 033); the own equivalence check proves the whole netlists.
+- The bench's recorded figures were not renewed in run 031 (they equal run 033's).
 
 ## Base revision
 
@@ -47,9 +66,9 @@ Every figure comes from run 033, the clean `make signoff` of commit `245c49e` (r
 | Static IR drop | at most 3% per rail | 0.11% |
 | Outline | 3:2, at most 7 mm2 (5.8 mm2 from RTL freeze) | 2948.40 x 1965.60 um, 5.80 mm2, aspect 1.500 |
 | Starting utilization | 62% | 61.9% (67.4% after placement, repair and the tree) |
-| Standard cells | about 110,000 | 101,213 synthesized; 117,674 placed, the 575 spares and 152 spare ties included |
+| Standard cells | about 110,000 | 101,213 synthesized (the sign-off's size check counts 95,090 logic cells of them); 117,674 placed, the 575 spares and 152 spare ties included |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5, nothing on TopMetal2 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 034) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 034, commit `f770f6c`, on this layout) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT |
 
@@ -64,7 +83,7 @@ floorplan document ("Spare cells").
 The fast-attack revision is base 1.1 with the ECO made in metal on the base's spares: the
 same cells in the same places, with only metal and via layers changed. Every figure below
 comes from run 033, the ECO layout that the same `make signoff` of commit `245c49e` built on
-the base layout above.
+the base layout above, unless the row names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -81,7 +100,7 @@ the base layout above.
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 035) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 035, commit `f770f6c`, on this layout) |
 
 The spares that the ECO took (red) and those left (green), between the SRAMs (blue), on the
 fast-attack layout, from `make eco-picture`:
