@@ -104,3 +104,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.495
 max = 1.505
+
+# full-load power on the bench's workload, typical corner
+[[goal]]
+figure = "power_mw"
+max = 108
