@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   WORK_HOME=$(ORFS_WORK) BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE)
 WRITE_DEF = ODB=$(1) DEF=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1
 
-SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+SYNTH_INPUTS := $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/lde_synth.sdc
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FLOW_SDC) $(FUNC_SDC) tools/tools.mk flow/config.mk flow/floorplan.tcl \
   flow/tracks.tcl flow/layers.tcl flow/pdn.tcl flow/scan.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan.tcl flow/stitch.tcl flow/macro_registers.tcl \
