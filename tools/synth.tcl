@@ -44,10 +44,10 @@ set_register_policy keep
 set_keep_registers
 
 # inferred clock gates
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 10
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 read_rtl -top lde -parameter LANES=4 {*}$sources
-read_sdc -read_dir /opt/signoff constraints/lde_func.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints constraints/lde_synth.sdc
 
 synthesize
 write_netlist $netlist
