@@ -162,8 +162,8 @@ check-route: $(BUILD)/final.def
 DESIGN_DEF ?= $(BUILD)/final.def
 check-insertion: $(BUILD)/final.def
 	DEF=$(DESIGN_DEF) SPEF=$(DESIGN_DEF:.def=.spef) SDC="func=$(FUNC_SDC) shift=$(SHIFT_SDC)" LIMIT=3.0 \
-	  $(PNR_RUN) -no_init tests/check_insertion.tcl > $(BUILD)/check_insertion.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(BUILD)/check_insertion.log; exit $$status
+	  $(PNR_RUN) -no_init tests/check_insertion.tcl > $(dir $(DESIGN_DEF))check_insertion.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(dir $(DESIGN_DEF))check_insertion.log; exit $$status
 
 # free sinks on the clock leaves, kept for the registers that a functional ECO adds; RESERVE_BASE names the
 # layout before an ECO to report what it used

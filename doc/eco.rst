@@ -154,3 +154,98 @@ passes with it there.
 The ECO stage writes its own database, DEF and GDS under its own build folder, and has
 its own sign-off configuration with a ``[frozen]`` table against the base's final
 database.
+
+Disturbance counts
+------------------
+
+The stages and the sign-off's ``frozen`` check count the same change in different ways.
+The figures below are those of release 1.1 (commit ``245c49e``), from the metal-only
+revision of runs 031 and 033, whose final DEFs are the same, and from the fallback of run
+032. They come from a net-by-net and cell-by-cell comparison of the base's final DEF with
+each ECO's, as the frozen check wrote them.
+
+The metal-only stage reports 531 nets routed again and the frozen check 667. The stage
+counts the nets whose wires it removed, which are the new nets and the existing nets whose
+pins changed. The frozen check counts every net whose pins or wires differ between the two
+layouts, and every net that only one of them has. It therefore also counts the output nets
+that the patch deleted and the nets that the detailed router moved beside the new wires
+while it cleared the 362 violations of its first pass.
+
+.. list-table:: Nets routed again, metal-only revision (runs 031 and 033)
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Nets
+     - Stage
+     - Frozen check
+   * - New nets of the patch (``eco_net_*``)
+     - 190
+     - 190
+   * - New nets of the readback (``eco_readback_*``)
+     - 46
+     - 46
+   * - Base nets that gained loads from the patch or the readback
+     - 119
+     - 119
+   * - Scan-chain nets at the output of a spare flop that a new register took
+     - 37
+     - 37
+   * - Base nets whose load moved to a spare (8 data inputs of the ring node to the
+       readback, 6 scan inputs on ``f8_difference`` to spare buffers)
+     - 14
+     - 14
+   * - Spare tie nets that the taken spares' inputs left (24 of them now without a load)
+     - 125
+     - 125
+   * - Output nets deleted because no cell reads them any more
+     - 0
+     - 16
+   * - Nets with unchanged pins whose wires the router moved (114 signal nets, 4 clock
+       leaf nets, 2 spare tie nets)
+     - 0
+     - 120
+   * - Total
+     - 531
+     - 667
+
+Each of the 120 nets changed within 2.1 um of a new or changed wire, and each changed in
+its wires, not in a via or patch alone. Four of them are ``core_clk`` leaf nets
+(``clknet_leaf_4_core_clk`` and three leaves of ``_001156_``), each 0.5 to 1.4 um longer.
+The ``clock_tree`` item compares the tree's cells, places and sinks but not its wires, so
+it reports 0 changes. The clock slew, skew and insertion delay of run 033 were measured
+with these wires in place.
+
+The fallback stage reports 53 base gates and 449 unused spares and tie cells removed, 502
+cells in all, and the frozen check counts 495 removed (run 032). The difference is the 7
+spare antenna diodes (LEF class ``ANTENNACELL``) that the stage removed. The frozen check
+leaves them out as it leaves out fillers. This rests on the counts alone, since the
+check's description says only that it counts cells. No cell is renamed, and the 286 new
+cells are new instances, which both count as added.
+
+.. list-table:: Cells removed, placement ECO (run 032)
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Cells
+     - Stage
+     - Frozen check
+   * - Base gates that the change no longer needs (2 of them buffers, 4 inverters)
+     - 53
+     - 53
+   * - Unused spares: 123 inverters, 60 buffers, 11 delay cells and 181 gates
+     - 375
+     - 375
+   * - Spare tie cells left without loads
+     - 67
+     - 67
+   * - Spare antenna diodes
+     - 7
+     - 0
+   * - Total
+     - 502
+     - 495
+
+Fillers are counted by neither. The stage removed 32,712 fillers around the new cells and
+filled the gaps again, which left 1,590 filler instances of the base gone, 1,509 new ones
+and 90 that kept their names at another type or place. The frozen check reports none of
+them as removed, added, moved or resized.
