@@ -35,3 +35,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 034,f770f6c,drc,,,,,0,,,"the kit's extra DRC rules on base 1.1's release layout (run 031's GDS, equal to run 033's but for header dates): main deck and all six extra decks 0 markers; PASS drc in 7534 s"
 035,f770f6c,drc,,,,,0,,,"the kit's extra DRC rules on the metal-only fast-attack release 1.1 layout (run 031's GDS, equal to run 033's but for header dates): main deck and all six extra decks 0 markers; PASS drc in 9585 s; a first attempt lost its extra0 deck to the out-of-memory killer at 23:20 and was stopped"
 036,b708bce,check,,,,,,,,"the spare-pool check on release 1.0's base, rebuilt from 72d23ed (final DEF f39b61b2, release 1.0's): FAIL, 5 failed (no spare cells, each of the four pools empty)"
+037,be51503,signoff-partial,0.088,0,0.035,,,,94772,"inferred clock gates behind the reset synchronizers: synthesis times the resets and scan_en as inputs (constraints/lde_synth.sdc) and puts at most 8 registers behind a gate; 428 gates for 3,221 bits; power 103.98 mW (base 1.1 120.05); power, slack, clocks, electrical, gatesim, size, structure, crossings, equiv PASS; equivalence EQUIVALENT; spares still on reference registers' nets, so not a base candidate"
+038,be51503,trial,0.088,0,,,,,,"sizing down on run 037's routed database at the slow corner with extracted wires, tapped cones kept out: the power recovery resized 0 cells at margins 0.3 and 0.05 ns; 474 logic cells and 2,499 buffers above the smallest drive hold 1.3 mW; not taken"
