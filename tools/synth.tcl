@@ -43,8 +43,13 @@ set_thread_count 8
 set_register_policy keep
 set_keep_registers
 
-# inferred clock gates
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+# inferred clock gates; SYNTH_UNGATED, when set, names registers that get none (the fast-attack change's new
+# registers, which take spare flops on named clock nets)
+set ungated {}
+if {[info exists ::env(SYNTH_UNGATED)] && [string trim $::env(SYNTH_UNGATED)] ne ""} {
+  set ungated [list -except $::env(SYNTH_UNGATED)]
+}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 {*}$ungated
 
 read_rtl -top lde -parameter LANES=4 {*}$sources
 read_sdc -read_dir /opt/signoff -read_dir constraints constraints/lde_synth.sdc
