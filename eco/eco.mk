@@ -41,9 +41,14 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/source.py $(ECO_SRC)
 
+# the change's new registers, which the metal-only revision puts on spare flops of named clock nets, so that
+# synthesis gives them no clock gate of their own and builds their enables in logic
+ECO_UNGATED := u_map.pass_fast_threshold u_map.u_filter.f9_fast u_regfile.fast_threshold
+
 # the ECO RTL, synthesized by the base's script
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) eco/eco.mk
-	SYNTH_CELLS="$(if $(filter 1,$(ECO_METAL)),$(ECO_SYNTH_CELLS))" $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/lde_synth.sdc eco/eco.mk
+	SYNTH_CELLS="$(if $(filter 1,$(ECO_METAL)),$(ECO_SYNTH_CELLS))" SYNTH_UNGATED="$(if $(filter 1,$(ECO_METAL)),$(ECO_UNGATED))" \
+	  $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 
 # the base layout's netlist, fillers included, and the patch between the two
