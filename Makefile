@@ -183,11 +183,12 @@ check-reserve: $(BUILD)/final.def
 SPARES_DEF ?= $(BUILD)/final.def
 SPARE_POOLS := u_regfile=u_regfile.cut_threshold[0] u_shadow=u_shadow.cfg[732] u_map=u_map.pass_threshold[0] \
   u_map.u_filter=u_map.u_filter.f9_attack
+SPARE_SOURCES := u_regfile=ring_clk u_shadow=u_shadow_gate u_map=u_root_gate u_map.u_filter=u_root_gate
 .PHONY: check-spares
 check-spares: $(BUILD)/final.def
 	cd tests && python3 check_spares.py --def $(abspath $(SPARES_DEF)) $(foreach lib,$(RESERVE_LIBERTY),--liberty $(lib)) \
 	  $(foreach lef,$(SRAM_LEF),--macro-lef $(lef)) --clock core_clk --clock ring_clk \
-	  $(foreach pool,$(SPARE_POOLS),--pool '$(pool)') > $(abspath $(SPARES_DEF:.def=_spares.txt)); \
+	  $(foreach pool,$(SPARE_POOLS),--pool '$(pool)') $(foreach source,$(SPARE_SOURCES),--source $(source)) > $(abspath $(SPARES_DEF:.def=_spares.txt)); \
 	  status=$$?; cat $(abspath $(SPARES_DEF:.def=_spares.txt)); exit $$status
 
 signoff-run: $(BUILD)/final.gds

@@ -3,10 +3,11 @@
 # Each pool serves one unit of the change and is named inside it. Its counts are at least 1.5 times the larger of
 # two needs in its region: the change synthesized onto the spare types with the buffers that the placement ECO's
 # routed layout needed there, and the spares that the first metal-only build took from the pool; four delay cells
-# and four antenna diodes are kept for repair by metal (doc/floorplan.rst, "Spare cells", gives the derivation). Spare flops are clocked sinks of the branch that the change's registers need,
-# with the reset of their domain and scan_en, their D input tied low; scan stitching puts them in the chains of
-# their domain like every other register. Every input of a combinational spare is tied low and its output is
-# open.
+# and four antenna diodes are kept for repair by metal (the floorplan document, "Spare cells", gives the
+# derivation). Spare flops are clocked sinks of a named clock net whose enable covers every load of the register
+# that each will hold, with the reset of their domain and scan_en, their D input tied low; scan stitching puts them
+# in the chains of their domain like every other register. Every input of a combinational spare is tied low and its
+# output is open.
 #
 # spares::add runs after the floorplan and before global placement, so that the placer counts the spares' area;
 # spares::place runs after global placement and sets each spare beside the registers of the change's unit
@@ -17,22 +18,25 @@ namespace eval spares {
   variable tie_master sg13g2_tielo
   variable tie_loads 8
   variable flop_master sg13g2_sdfrbpq_1
+  variable gate_master sg13g2_slgcp_1
   # no spare in an SRAM's halo, nor in the four rows of read-data registers beyond the halo at its pin edge, south
   # of an SRAM in R0 and north of one in MX
   variable halo 15.0
   variable rows 15.12
-  # unit, register whose clock and reset the spare flops share, anchor registers (glob patterns), then master and
-  # count pairs
+  # unit, register whose reset the spare flops share, clock port or clock gate instance of the RTL that clocks
+  # them, anchor registers (glob patterns), then master and count pairs
+  # a spare flop never takes a reference register's clock net: an inferred gate on that register can have an
+  # enable narrower than the loads of the register that the spare will hold, and the tree is frozen in metal
   variable pools {
-    {u_regfile {u_regfile.cut_threshold[0]} {{u_regfile.cut_threshold\[*\]} {u_ring_node.access_address\[*\]}} {
+    {u_regfile {u_regfile.cut_threshold[0]} ring_clk {{u_regfile.cut_threshold\[*\]} {u_ring_node.access_address\[*\]}} {
       sg13g2_sdfrbpq_1 18 sg13g2_inv_1 66 sg13g2_nand2_1 33 sg13g2_nor2_1 26 sg13g2_a21oi_1 8 sg13g2_a22oi_1 26
       sg13g2_o21ai_1 12 sg13g2_buf_2 53 sg13g2_buf_4 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
-    {u_shadow {u_shadow.cfg[732]} {{u_shadow.cfg\[73[2-9]\]} {u_shadow.cfg\[74[0-3]\]}} {
+    {u_shadow {u_shadow.cfg[732]} u_shadow_gate {{u_shadow.cfg\[73[2-9]\]} {u_shadow.cfg\[74[0-3]\]}} {
       sg13g2_sdfrbpq_1 18 sg13g2_inv_1 12 sg13g2_buf_2 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
-    {u_map {u_map.pass_threshold[0]} {{u_map.pass_threshold\[*\]}} {
+    {u_map {u_map.pass_threshold[0]} u_root_gate {{u_map.pass_threshold\[*\]}} {
       sg13g2_sdfrbpq_1 18 sg13g2_inv_1 36 sg13g2_a22oi_1 24 sg13g2_buf_2 6 sg13g2_dlygate4sd3_1 4
       sg13g2_antennanp 4}}
-    {u_map.u_filter {u_map.u_filter.f9_attack} {{u_map.u_filter.f9_pooled\[*\]}} {
+    {u_map.u_filter {u_map.u_filter.f9_attack} u_root_gate {{u_map.u_filter.f9_pooled\[*\]}} {
       sg13g2_sdfrbpq_1 2 sg13g2_inv_1 42 sg13g2_nand2_1 32 sg13g2_nor2_1 12 sg13g2_a21oi_1 4 sg13g2_a22oi_1 40
       sg13g2_o21ai_1 32 sg13g2_buf_2 17 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
   }
@@ -62,6 +66,23 @@ proc spares::anchors {registers patterns} {
   return $found
 }
 
+# the clock net of a port, or the output of the clock gate cell inside an RTL instance
+proc spares::clock_net {source} {
+  variable gate_master
+  set block [ord::get_db_block]
+  set port [$block findBTerm $source]
+  if {$port ne "NULL"} { return [$port getNet] }
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "$source." $name] == 0 && [[$inst getMaster] getName] eq $gate_master} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "spares: [llength $found] clock gates in $source, not one" }
+  set net [[[lindex $found 0] findITerm GCLK] getNet]
+  if {$net eq "NULL"} { error "spares: the clock gate of $source drives no net" }
+  return $net
+}
+
 proc spares::is_spare {inst} {
   return [string match *.spare_* [string map {\\ {}} [$inst getName]]]
 }
@@ -78,11 +99,11 @@ proc spares::add {} {
   set total 0
   set ties 0
   foreach pool $pools {
-    lassign $pool unit clock_register anchor_patterns counts
-    if {![dict exists $registers $clock_register]} { error "spares: no register $clock_register" }
-    set reference [dict get $registers $clock_register]
-    set clock [[$reference findITerm CLK] getNet]
-    set reset [[$reference findITerm RESET_B] getNet]
+    lassign $pool unit reset_register clock_source anchor_patterns counts
+    if {![dict exists $registers $reset_register]} { error "spares: no register $reset_register" }
+    set reset [[[dict get $registers $reset_register] findITerm RESET_B] getNet]
+    set clock [clock_net $clock_source]
+    puts "spares: $unit flops on [$clock getName], from $clock_source"
     set anchors [anchors $registers $anchor_patterns]
     # spares go round the anchors in turn, so that each anchor gets a like mix of types; a group's inputs share
     # tie cells of at most eight loads
@@ -186,7 +207,7 @@ proc spares::place {} {
   set core [$block getCoreArea]
   set placed 0
   foreach pool $pools {
-    lassign $pool unit clock_register anchor_patterns counts
+    lassign $pool unit reset_register clock_source anchor_patterns counts
     set anchors [anchors $registers $anchor_patterns]
     # a group is the cells that the tie cells of one anchor hold; its number is in the tie nets' names
     set prefix "$unit.spare_tie_net_"

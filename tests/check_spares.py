@@ -1,20 +1,11 @@
 #!/usr/bin/env python3
-"""The spare-cell pool of a routed layout: spares by unit, type and clock branch, used and unused.
-
-A spare is a component named UNIT.spare_KIND_N; its tie cells are UNIT.spare_tie_*. The check fails when the layout
-has no spares, when a spare lies outside the pools named, when an unused spare has an input that no tie cell holds
-or an output that drives a net, when a used spare has an open input, when a tie cell drives more loads than the
-limit, when a spare flop is not a sink of a clock leaf on the branch of its pool's reference register, has not its
-domain's reset and scan_en, or is not in a scan chain, and when a spare lies in an SRAM's keep-out (its halo and
-the read-data rows beyond it) or beside a port register.
-"""
 import argparse
 import math
 import re
 import sys
 from collections import Counter, defaultdict
 
-from check_clock_reserve import clock_trees, read_def, read_liberty
+from check_clock_reserve import clock_trees, passes_clock, read_def, read_liberty
 
 SPARE = re.compile(r'^(.*)\.spare_(.+)_(\d+)$')
 TIE = re.compile(r'^(.*)\.spare_tie_\d+_\d+$')
@@ -75,7 +66,10 @@ def main():
     parser.add_argument('--macro-lef', action='append', required=True)
     parser.add_argument('--clock', action='append', required=True)
     parser.add_argument('--pool', action='append', required=True,
-                        help='UNIT=REGISTER: a pool and the register whose clock branch and reset its flops share')
+                        help='UNIT=REGISTER: a pool and the register whose reset its flops share')
+    parser.add_argument('--source', action='append', required=True,
+                        help='UNIT=NAME: the clock port, or the RTL instance of the clock gate, that must be the first '
+                             'gate or port behind every spare flop of the pool')
     parser.add_argument('--tie-limit', type=int, default=8)
     parser.add_argument('--margin', type=float, default=1.5,
                         help='spares of each pool and type at least this many times those that a change used')
@@ -152,6 +146,48 @@ def main():
             return ('tie', masters[source[0]])
         return source
 
+    def clock_source(net):
+        """The first clock gate or port behind a clock net through buffers and inverters, and the cells passed."""
+        passed = []
+        while len(passed) < 64:
+            source = driver.get(net)
+            if source is None:
+                return ('none', net or 'open'), passed
+            inst, pin = source
+            if inst == 'PIN':
+                return source, passed
+            cell = cells[masters[inst]]
+            if cell['gate']:
+                return ('gate', inst), passed
+            inputs = [name for name in cell['inputs'] if passes_clock(cell, name) == pin]
+            if len(inputs) != 1:
+                return ('cell', inst), passed
+            passed.append(inst)
+            net = pin_net.get((inst, inputs[0]))
+        return ('deep', net), passed
+
+    def describe(source):
+        kind, name = source
+        if kind == 'PIN':
+            return 'port %s' % name
+        if kind == 'gate':
+            return 'clock gate %s' % clean(name)
+        if kind == 'none':
+            return 'no driver of net %s' % clean(name)
+        if kind == 'cell':
+            return '%s, which is no buffer, inverter or clock gate' % clean(name)
+        return 'a chain of over 64 cells at net %s' % clean(name)
+
+    def named_source(name):
+        ports = {pin for pins in nets.values() for inst, pin in pins if inst == 'PIN'}
+        if name in ports:
+            return ('PIN', name)
+        gates = [inst for inst in masters if cells.get(masters[inst], {}).get('gate')
+                 and (clean(inst) == name or clean(inst).startswith(name + '.'))]
+        if len(gates) != 1:
+            fail('%d clock gates in %s, not one' % (len(gates), name))
+        return ('gate', gates[0])
+
     sink_leaf = {}
     for clock, leaves in trees.items():
         for leaf in leaves:
@@ -165,15 +201,19 @@ def main():
                 return inst
         fail('no register %s' % name)
 
+    sources = {}
+    for spec in args.source:
+        unit, name = spec.split('=', 1)
+        sources[unit] = (name, named_source(name))
     pools = {}
     for spec in args.pool:
         unit, reference = spec.split('=', 1)
-        inst = register(reference)
-        if inst not in sink_leaf:
-            fail('%s is no sink of %s' % (reference, ' or '.join(args.clock)))
-        clock, leaf = sink_leaf[inst]
-        pools[unit] = {'reference': reference, 'clock': clock, 'branch': leaf['branch'],
-                       'reset': reset_source(inst)}
+        if unit not in sources:
+            fail('pool %s has no named clock source' % unit)
+        pools[unit] = {'reference': reference, 'reset': reset_source(register(reference)),
+                       'name': sources[unit][0], 'source': sources[unit][1]}
+    for unit in sorted(set(sources) - set(pools)):
+        fail('clock source of %s names no pool' % unit)
 
     failed = []
     tie_masters = {name for name in cells if 'tie' in name}
@@ -236,6 +276,7 @@ def main():
     table = defaultdict(Counter)
     used_table = defaultdict(Counter)
     branches = defaultdict(Counter)
+    depth = defaultdict(list)
     boxes = {}
     closest_port = None
     for unit, inst in sorted(spares):
@@ -268,16 +309,15 @@ def main():
         if flop:
             data = pin_net.get((inst, 'D'))
             used = data not in tie_nets
-            clock_info = sink_leaf.get(inst)
             pool = pools[unit]
-            if clock_info is None:
+            if inst not in sink_leaf:
                 failed.append('%s is on no clock leaf' % name)
-            else:
-                clock, leaf = clock_info
-                branches[unit]['%s %s' % (clock, leaf['branch'])] += 1
-                if clock != pool['clock'] or leaf['branch'] != pool['branch']:
-                    failed.append('%s is on %s branch %s, not on the branch of %s (%s %s)'
-                                  % (name, clock, leaf['branch'], pool['reference'], pool['clock'], pool['branch']))
+            source, passed = clock_source(pin_net.get((inst, 'CLK')))
+            branches[unit][describe(source)] += 1
+            depth[(unit, describe(source))].append(len(passed))
+            if source != pool['source']:
+                failed.append('%s is clocked from %s through %d buffers and inverters, not from %s'
+                              % (name, describe(source), len(passed), describe(pool['source'])))
             if data is None:
                 failed.append('%s has an open D input' % name)
             if reset_source(inst) != pool['reset']:
@@ -324,7 +364,8 @@ def main():
                 failed.append('pool %s holds %d %s, under %.1f times the %d used' % (
                     unit, table[unit][kind], kind, args.margin, used_table[unit][kind]))
         for branch, count in sorted(branches[unit].items()):
-            print('  spare flops on %s: %d (reference %s)' % (branch, count, pools[unit]['reference']))
+            print('  spare flops from %s: %d (named source %s; buffers and inverters on the way %d to %d)'
+                  % (branch, count, pools[unit]['name'], min(depth[(unit, branch)]), max(depth[(unit, branch)])))
         if total == 0:
             failed.append('pool %s has no spares' % unit)
     if closest_port is not None:
