@@ -28,7 +28,7 @@ diff -ru a/rtl/lde.sv b/rtl/lde.sv
 diff -ru a/rtl/lde_filter.sv b/rtl/lde_filter.sv
 --- a/rtl/lde_filter.sv
 +++ b/rtl/lde_filter.sv
-@@ -11,6 +11,7 @@
+@@ -10,6 +10,7 @@
    input  logic [7:0]  attack,
    input  logic [7:0]  release_rate,
    input  logic [3:0]  hold,
@@ -36,7 +36,7 @@ diff -ru a/rtl/lde_filter.sv b/rtl/lde_filter.sv
    input  logic        scene_cut,
    input  logic        field_used,
    output logic        done,
-@@ -356,6 +357,7 @@
+@@ -298,6 +299,7 @@
    logic [3:0]  f9_hold;
    logic        f9_attack;
    logic        f9_rising;
@@ -44,15 +44,15 @@ diff -ru a/rtl/lde_filter.sv b/rtl/lde_filter.sv
    logic [1:0]  f9_field;
    logic [10:0] f9_address;
  
-@@ -367,6 +369,7 @@
+@@ -309,6 +311,7 @@
        f9_hold <= '0;
        f9_attack <= 1'b0;
        f9_rising <= 1'b0;
 +      f9_fast <= 1'b0;
        f9_field <= '0;
        f9_address <= '0;
-     end else if (awake) begin
-@@ -376,6 +379,7 @@
+     end else begin
+@@ -318,6 +321,7 @@
        f9_hold <= f8_hold;
        f9_attack <= f8_attack;
        f9_rising <= f8_rising;
@@ -60,15 +60,7 @@ diff -ru a/rtl/lde_filter.sv b/rtl/lde_filter.sv
        f9_field <= f8_field;
        f9_address <= f8_address;
      end
-@@ -388,6 +392,7 @@
-     (f9_hold === f8_hold) &&
-     (f9_attack === f8_attack) &&
-     (f9_rising === f8_rising) &&
-+    (f9_fast === (f8_rising && (f8_difference > fast_threshold))) &&
-     (f9_field === f8_field) &&
-     (f9_address === f8_address));
- 
-@@ -401,7 +406,7 @@
+@@ -333,7 +337,7 @@
      if ((step == 12'd0) && (f9_rising || !f9_attack)) begin
        step = 12'd1;
      end
@@ -104,7 +96,7 @@ diff -ru a/rtl/lde_map_engine.sv b/rtl/lde_map_engine.sv
        pass_blur <= cfg.blur;
      end
    end
-@@ -369,6 +372,7 @@
+@@ -337,6 +340,7 @@
      .attack(pass_attack),
      .release_rate(pass_release),
      .hold(pass_hold),

@@ -4,7 +4,6 @@ module lde_filter
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        awake,
   input  logic        start,
   input  logic [6:0]  width,
   input  logic [6:0]  rows,
@@ -100,7 +99,7 @@ module lde_filter
       f1_row <= '0;
       f2_column <= '0;
       f2_row <= '0;
-    end else if (awake) begin
+    end else begin
       f1_valid <= {f1_valid[8:0], issue};
       f1_word_last <= {f1_word_last[8:0], issue && word_last};
       f1_word_first <= {f1_word_first[8:0], issue && word_first};
@@ -112,23 +111,11 @@ module lde_filter
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f1_valid === {f1_valid[8:0], issue}) &&
-    (f1_word_last === {f1_word_last[8:0], issue && word_last}) &&
-    (f1_word_first === {f1_word_first[8:0], issue && word_first}) &&
-    (f1_block_last === {f1_block_last[9:0], issue && block_last}) &&
-    (f1_column === column) &&
-    (f1_row === row) &&
-    (f2_column === f1_column) &&
-    (f2_row === f1_row));
-
   // source position, clamped to the map
   logic signed [8:0] vector_x;
   logic signed [8:0] vector_y;
   logic signed [8:0] source_x_raw;
   logic signed [8:0] source_y_raw;
-  logic [6:0]        source_x;
-  logic [6:0]        source_y;
   logic [6:0]        f3_source_x;
   logic [6:0]        f3_source_y;
   logic [6:0]        f3_column;
@@ -139,42 +126,31 @@ module lde_filter
   assign source_x_raw = signed'({2'b00, f2_column}) + vector_x;
   assign source_y_raw = signed'({2'b00, f2_row}) + vector_y;
 
-  always_comb begin
-    if (source_x_raw < 0) begin
-      source_x = '0;
-    end else if (source_x_raw > signed'({2'b00, width - 7'd1})) begin
-      source_x = width - 7'd1;
-    end else begin
-      source_x = source_x_raw[6:0];
-    end
-    if (source_y_raw < 0) begin
-      source_y = '0;
-    end else if (source_y_raw > signed'({2'b00, rows - 7'd1})) begin
-      source_y = rows - 7'd1;
-    end else begin
-      source_y = source_y_raw[6:0];
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f3_source_x <= '0;
       f3_source_y <= '0;
       f3_column <= '0;
       f3_row <= '0;
-    end else if (awake) begin
+    end else begin
       f3_column <= f2_column;
       f3_row <= f2_row;
-      f3_source_x <= source_x;
-      f3_source_y <= source_y;
+      if (source_x_raw < 0) begin
+        f3_source_x <= '0;
+      end else if (source_x_raw > signed'({2'b00, width - 7'd1})) begin
+        f3_source_x <= width - 7'd1;
+      end else begin
+        f3_source_x <= source_x_raw[6:0];
+      end
+      if (source_y_raw < 0) begin
+        f3_source_y <= '0;
+      end else if (source_y_raw > signed'({2'b00, rows - 7'd1})) begin
+        f3_source_y <= rows - 7'd1;
+      end else begin
+        f3_source_y <= source_y_raw[6:0];
+      end
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f3_column === f2_column) &&
-    (f3_row === f2_row) &&
-    (f3_source_x === source_x) &&
-    (f3_source_y === source_y));
 
   // word addresses
   logic [10:0] f4_previous_address;
@@ -188,19 +164,13 @@ module lde_filter
       f4_current_address <= '0;
       f4_source_field <= '0;
       f4_field <= '0;
-    end else if (awake) begin
+    end else begin
       f4_previous_address <= ({4'd0, f3_source_y} << 5) - ({4'd0, f3_source_y} << 1) + {6'd0, f3_source_x[6:2]};
       f4_current_address <= ({4'd0, f3_row} << 5) - ({4'd0, f3_row} << 1) + {6'd0, f3_column[6:2]};
       f4_source_field <= f3_source_x[1:0];
       f4_field <= f3_column[1:0];
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f4_previous_address === ({4'd0, f3_source_y} << 5) - ({4'd0, f3_source_y} << 1) + {6'd0, f3_source_x[6:2]}) &&
-    (f4_current_address === ({4'd0, f3_row} << 5) - ({4'd0, f3_row} << 1) + {6'd0, f3_column[6:2]}) &&
-    (f4_source_field === f3_source_x[1:0]) &&
-    (f4_field === f3_column[1:0]));
 
   // reads of p and of (q, h)
   assign previous_select = f1_valid[3];
@@ -239,7 +209,7 @@ module lde_filter
       f6_source_field <= '0;
       f6_field <= '0;
       f6_address <= '0;
-    end else if (awake) begin
+    end else begin
       f5_source_field <= f4_source_field;
       f5_field <= f4_field;
       f5_address <= f4_current_address;
@@ -248,14 +218,6 @@ module lde_filter
       f6_address <= f5_address;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f5_source_field === f4_source_field) &&
-    (f5_field === f4_field) &&
-    (f5_address === f4_current_address) &&
-    (f6_source_field === f5_source_field) &&
-    (f6_field === f5_field) &&
-    (f6_address === f5_address));
 
   // block levels from the read words
   logic [63:0] pooled_word;
@@ -280,22 +242,13 @@ module lde_filter
       if (f1_word_first[5]) begin
         pooled_hold <= current_read_data;
       end
-      if (awake) begin
-        f7_pooled <= pooled_word[16*f6_field+4 +: 12];
-        f7_previous <= previous_read_data[16*f6_source_field+4 +: 12];
-        f7_hold <= previous_read_data[16*f6_source_field +: 4];
-        f7_field <= f6_field;
-        f7_address <= f6_address;
-      end
+      f7_pooled <= pooled_word[16*f6_field+4 +: 12];
+      f7_previous <= previous_read_data[16*f6_source_field+4 +: 12];
+      f7_hold <= previous_read_data[16*f6_source_field +: 4];
+      f7_field <= f6_field;
+      f7_address <= f6_address;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f7_pooled === pooled_word[16*f6_field+4 +: 12]) &&
-    (f7_previous === previous_read_data[16*f6_source_field+4 +: 12]) &&
-    (f7_hold === previous_read_data[16*f6_source_field +: 4]) &&
-    (f7_field === f6_field) &&
-    (f7_address === f6_address));
 
   // p - q ahead of the case select
   logic [12:0] rise;
@@ -325,7 +278,7 @@ module lde_filter
       f8_rate <= '0;
       f8_field <= '0;
       f8_address <= '0;
-    end else if (awake) begin
+    end else begin
       f8_pooled <= f7_pooled;
       f8_previous <= f7_previous;
       f8_hold <= f7_hold;
@@ -337,17 +290,6 @@ module lde_filter
       f8_address <= f7_address;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f8_pooled === f7_pooled) &&
-    (f8_previous === f7_previous) &&
-    (f8_hold === f7_hold) &&
-    (f8_attack === !rise[12]) &&
-    (f8_rising === (!rise[12] && (rise[11:0] != 12'd0))) &&
-    (f8_difference === (rise[12] ? fall[11:0] : rise[11:0])) &&
-    (f8_rate === (rise[12] ? release_rate : attack)) &&
-    (f8_field === f7_field) &&
-    (f8_address === f7_address));
 
   // rate product
   logic [19:0] f9_product;
@@ -369,7 +311,7 @@ module lde_filter
       f9_rising <= 1'b0;
       f9_field <= '0;
       f9_address <= '0;
-    end else if (awake) begin
+    end else begin
       f9_product <= f8_difference * f8_rate;
       f9_pooled <= f8_pooled;
       f9_previous <= f8_previous;
@@ -380,16 +322,6 @@ module lde_filter
       f9_address <= f8_address;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f9_product === f8_difference * f8_rate) &&
-    (f9_pooled === f8_pooled) &&
-    (f9_previous === f8_previous) &&
-    (f9_hold === f8_hold) &&
-    (f9_attack === f8_attack) &&
-    (f9_rising === f8_rising) &&
-    (f9_field === f8_field) &&
-    (f9_address === f8_address));
 
   // case select
   logic [11:0] step;
@@ -425,17 +357,12 @@ module lde_filter
       f10_block <= '0;
       f10_field <= '0;
       f10_address <= '0;
-    end else if (awake) begin
+    end else begin
       f10_block <= {level_next, hold_next};
       f10_field <= f9_field;
       f10_address <= f9_address;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (f10_block === {level_next, hold_next}) &&
-    (f10_field === f9_field) &&
-    (f10_address === f9_address));
 
   // word assembly and write
   logic [63:0] result_word;

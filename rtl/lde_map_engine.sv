@@ -169,22 +169,6 @@ module lde_map_engine
     end
   end
 
-  // passes awake, with time for their pipelines to settle
-  logic [7:0] passes_settling;
-  logic       passes_awake;
-
-  // the window stays open for eight clocks after reset, a pass or a clear, since the filter pipeline takes
-  // eight clocks to follow a cleared vector field or a swap of the bank roles
-  assign passes_awake = (pass != WAIT) || clear || (passes_settling != 8'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      passes_settling <= '1;
-    end else begin
-      passes_settling <= {passes_settling[6:0], (pass != WAIT) || clear};
-    end
-  end
-
   // scene cut
   logic [35:0]        sum_now;
   logic [35:0]        sum_previous;
@@ -221,38 +205,23 @@ module lde_map_engine
       if (pool_done) begin
         sum_now <= frame_sum;
       end
-      if (passes_awake) begin
-        area <= pass_width * pass_height;
-        pass_blocks <= {7'd0, pass_width} * {7'd0, pass_rows};
-        pass_words <= {8'd0, pass_width[6:2] + 5'(pass_width[1:0] != 2'd0)} * {6'd0, pass_rows};
-        sum_rise <= {1'b0, sum_now} - {1'b0, sum_previous};
-        sum_fall <= {1'b0, sum_previous} - {1'b0, sum_now};
-        change_size <= sum_rise[36] ? sum_fall[35:0] : sum_rise[35:0];
-        limit_low <= pass_threshold * area[5:0];
-        limit_middle <= pass_threshold * area[11:6];
-        limit_high <= pass_threshold * area[18:12];
-        limit <= {13'd0, limit_low} + {7'd0, limit_middle, 6'd0} + {limit_high, 12'd0};
-        change_over <= (change_size > {limit, 5'd0});
-      end
+      area <= pass_width * pass_height;
+      pass_blocks <= {7'd0, pass_width} * {7'd0, pass_rows};
+      pass_words <= {8'd0, pass_width[6:2] + 5'(pass_width[1:0] != 2'd0)} * {6'd0, pass_rows};
+      sum_rise <= {1'b0, sum_now} - {1'b0, sum_previous};
+      sum_fall <= {1'b0, sum_previous} - {1'b0, sum_now};
+      change_size <= sum_rise[36] ? sum_fall[35:0] : sum_rise[35:0];
+      limit_low <= pass_threshold * area[5:0];
+      limit_middle <= pass_threshold * area[11:6];
+      limit_high <= pass_threshold * area[18:12];
+      limit <= {13'd0, limit_low} + {7'd0, limit_middle, 6'd0} + {limit_high, 12'd0};
+      change_over <= (change_size > {limit, 5'd0});
       if (filter_start) begin
         scene_cut <= !previous_valid || change_over;
         sum_previous <= sum_now;
       end
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !passes_awake |->
-    (area === pass_width * pass_height) &&
-    (pass_blocks === {7'd0, pass_width} * {7'd0, pass_rows}) &&
-    (pass_words === {8'd0, pass_width[6:2] + 5'(pass_width[1:0] != 2'd0)} * {6'd0, pass_rows}) &&
-    (sum_rise === {1'b0, sum_now} - {1'b0, sum_previous}) &&
-    (sum_fall === {1'b0, sum_previous} - {1'b0, sum_now}) &&
-    (change_size === (sum_rise[36] ? sum_fall[35:0] : sum_rise[35:0])) &&
-    (limit_low === pass_threshold * area[5:0]) &&
-    (limit_middle === pass_threshold * area[11:6]) &&
-    (limit_high === pass_threshold * area[18:12]) &&
-    (limit === {13'd0, limit_low} + {7'd0, limit_middle, 6'd0} + {limit_high, 12'd0}) &&
-    (change_over === (change_size > {limit, 5'd0})));
 
   // map state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -362,7 +331,6 @@ module lde_map_engine
   lde_filter u_filter (
     .clk(clk),
     .rst_n(rst_n),
-    .awake(passes_awake),
     .start(filter_start),
     .width(pass_width),
     .rows(pass_rows),
@@ -396,7 +364,6 @@ module lde_map_engine
   lde_hblur u_hblur (
     .clk(clk),
     .rst_n(rst_n),
-    .awake(passes_awake),
     .start(hblur_start),
     .width(pass_width),
     .rows(pass_rows),
@@ -424,7 +391,6 @@ module lde_map_engine
   lde_vblur u_vblur (
     .clk(clk),
     .rst_n(rst_n),
-    .awake(passes_awake),
     .start(vblur_start),
     .width(pass_width),
     .rows(pass_rows),
@@ -529,7 +495,6 @@ module lde_map_engine
   logic [1:0][1:0]       bank_read_macro;
   logic [1:0][1:0]       bank_data_macro;
   logic [1:0][63:0]      bank_read_data;
-  logic [1:0][3:0]       bank_macro_read;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -682,7 +647,6 @@ module lde_map_engine
   logic [1:0][1:0][63:0] blur_pin_data;
   logic [1:0]            blur_read_macro;
   logic [1:0]            blur_data_macro;
-  logic [1:0][1:0]       blur_macro_read;
 
   assign blur_macro_select[0] = {even_select && even_address[9], even_select && !even_address[9]};
   assign blur_macro_select[1] = {odd_select && odd_address[9], odd_select && !odd_address[9]};
@@ -738,50 +702,11 @@ module lde_map_engine
   // read data registered at the macro pins, then steered by the macro read two clocks before
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_macro_read <= '1;
-      blur_macro_read <= '1;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        for (int m = 0; m < 4; m++) begin
-          bank_macro_read[b][m] <= bank_macro_select[b][m] && !bank_write[b];
-        end
-      end
-      for (int m = 0; m < 2; m++) begin
-        blur_macro_read[0][m] <= blur_macro_select[0][m] && !even_write;
-        blur_macro_read[1][m] <= blur_macro_select[1][m] && !odd_write;
-      end
-    end
-  end
-
-  // a macro's output changes only in the clock after a read, so its flops load only then; the read flags
-  // reset to ones to take the outputs once after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       bank_pin_data <= '0;
       blur_pin_data <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        for (int m = 0; m < 4; m++) begin
-          if (bank_macro_read[b][m]) begin
-            bank_pin_data[b][m] <= bank_macro_data[b][m];
-          end
-        end
-        for (int m = 0; m < 2; m++) begin
-          if (blur_macro_read[b][m]) begin
-            blur_pin_data[b][m] <= blur_macro_data[b][m];
-          end
-        end
-      end
-    end
-  end
-
-  // compared with === so that the unknown output of a macro not yet read counts as held in four-state simulation
-  for (genvar b = 0; b < 2; b++) begin : g_read_check
-    for (genvar m = 0; m < 4; m++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_n) !bank_macro_read[b][m] |-> bank_pin_data[b][m] === bank_macro_data[b][m]);
-    end
-    for (genvar m = 0; m < 2; m++) begin : g_blur
-      assert property (@(posedge clk) disable iff (!rst_n) !blur_macro_read[b][m] |-> blur_pin_data[b][m] === blur_macro_data[b][m]);
+      bank_pin_data <= bank_macro_data;
+      blur_pin_data <= blur_macro_data;
     end
   end
 

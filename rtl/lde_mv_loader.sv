@@ -103,22 +103,12 @@ module lde_mv_loader
     .read_data(memory_read_data)
   );
 
-  // the macro's output changes only in the clock after a read; the flag resets to one to take it once after reset
-  logic memory_read;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      memory_read <= 1'b1;
       read_data <= '0;
     end else begin
-      memory_read <= read_select;
-      if (memory_read) begin
-        read_data <= memory_read_data;
-      end
+      read_data <= memory_read_data;
     end
   end
-
-  // compared with === so that the unknown output of the macro before its first read counts as held
-  assert property (@(posedge clk) disable iff (!rst_n) !memory_read |-> read_data === memory_read_data);
 
 endmodule

@@ -238,7 +238,6 @@ module lde_pool
   logic [3:0][11:0] s6_level;
   logic [10:0]      s5_address;
   logic [10:0]      s6_address;
-  logic             s5_loaded;
   logic             s5_frame_last;
   logic             s6_frame_last;
   logic             s7_write;
@@ -257,36 +256,19 @@ module lde_pool
       s6_address <= '0;
       s5_frame_last <= 1'b0;
       s6_frame_last <= 1'b0;
-      s5_loaded <= 1'b0;
       first_done <= 1'b0;
     end else begin
       s5_merge <= s4_valid && !s4_first_line;
       s6_merge <= s5_merge;
-      s5_loaded <= s4_valid;
-      if (s4_valid) begin
-        s5_level <= s4_level;
-        s5_address <= s4_address;
-        s5_frame_last <= s4_frame_last && !s4_first_line;
-      end
-      if (s5_loaded) begin
-        s6_level <= s5_level;
-        s6_address <= s5_address;
-        s6_frame_last <= s5_frame_last;
-      end
+      s5_level <= s4_level;
+      s6_level <= s5_level;
+      s5_address <= s4_address;
+      s6_address <= s5_address;
+      s5_frame_last <= s4_frame_last && !s4_first_line;
+      s6_frame_last <= s5_frame_last;
       first_done <= s4_valid && s4_first_line && s4_frame_last;
     end
   end
-
-  // stage 4 holds new data only while s4_valid is set, and stage 5 only in the clock after
-  assert property (@(posedge clk) disable iff (!rst_n) !s4_valid |->
-    (s5_level === s4_level) &&
-    (s5_address === s4_address) &&
-    (s5_frame_last === (s4_frame_last && !s4_first_line)));
-
-  assert property (@(posedge clk) disable iff (!rst_n) !s5_loaded |->
-    (s6_level === s5_level) &&
-    (s6_address === s5_address) &&
-    (s6_frame_last === s5_frame_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

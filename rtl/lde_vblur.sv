@@ -4,7 +4,6 @@ module lde_vblur
   input  logic            clk,
   input  logic            rst_n,
 
-  input  logic            awake,
   input  logic            start,
   input  logic [6:0]      width,
   input  logic [6:0]      rows,
@@ -292,7 +291,7 @@ module lde_vblur
       b2_field <= '0;
       b2_odd <= 1'b0;
       b2_address <= '0;
-    end else if (awake) begin
+    end else begin
       b2_valid <= b1_valid;
       b2_word_last <= b1_valid && b1_word_last;
       b2_out_last <= b1_valid && b1_out_last;
@@ -303,18 +302,6 @@ module lde_vblur
         b2_product[k] <= b1_fold[k] * blur[k];
       end
     end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (b2_valid === b1_valid) &&
-    (b2_word_last === (b1_valid && b1_word_last)) &&
-    (b2_out_last === (b1_valid && b1_out_last)) &&
-    (b2_field === b1_field) &&
-    (b2_odd === b1_odd) &&
-    (b2_address === b1_address));
-
-  for (genvar k = 0; k < 5; k++) begin : g_product_check
-    assert property (@(posedge clk) disable iff (!rst_n) !awake |-> b2_product[k] === b1_fold[k] * blur[k]);
   end
 
   // partial sums
@@ -337,7 +324,7 @@ module lde_vblur
       b3_field <= '0;
       b3_odd <= 1'b0;
       b3_address <= '0;
-    end else if (awake) begin
+    end else begin
       b3_valid <= b2_valid;
       b3_word_last <= b2_word_last;
       b3_out_last <= b2_out_last;
@@ -348,16 +335,6 @@ module lde_vblur
       b3_sum_high <= 23'(b2_product[2]) + 23'(b2_product[3]) + 23'(b2_product[4]);
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (b3_valid === b2_valid) &&
-    (b3_word_last === b2_word_last) &&
-    (b3_out_last === b2_out_last) &&
-    (b3_field === b2_field) &&
-    (b3_odd === b2_odd) &&
-    (b3_address === b2_address) &&
-    (b3_sum_low === 23'd128 + 23'(b2_product[0]) + 23'(b2_product[1])) &&
-    (b3_sum_high === 23'(b2_product[2]) + 23'(b2_product[3]) + 23'(b2_product[4])));
 
   // sum and rounding
   logic [23:0] b4_sum;
@@ -377,7 +354,7 @@ module lde_vblur
       b4_field <= '0;
       b4_odd <= 1'b0;
       b4_address <= '0;
-    end else if (awake) begin
+    end else begin
       b4_valid <= b3_valid;
       b4_word_last <= b3_word_last;
       b4_out_last <= b3_out_last;
@@ -387,15 +364,6 @@ module lde_vblur
       b4_sum <= {1'b0, b3_sum_low} + {1'b0, b3_sum_high};
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !awake |->
-    (b4_valid === b3_valid) &&
-    (b4_word_last === b3_word_last) &&
-    (b4_out_last === b3_out_last) &&
-    (b4_field === b3_field) &&
-    (b4_odd === b3_odd) &&
-    (b4_address === b3_address) &&
-    (b4_sum === {1'b0, b3_sum_low} + {1'b0, b3_sum_high}));
 
   // saturate, assemble the word and write it back in place
   logic [11:0] blurred;

@@ -167,12 +167,6 @@ module lde_vinterp
   logic [1:0] c1_last;
   logic [1:0] c1_first;
   logic [3:0] c1_field;
-  logic       c3_valid;
-  logic       c4_valid;
-  logic       c5_valid;
-  logic       column_busy;
-
-  assign column_busy = running || (c1_valid != 2'd0) || c3_valid || c4_valid || c5_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,18 +178,15 @@ module lde_vinterp
       c1_valid <= {c1_valid[0], running};
       c1_last <= {c1_last[0], running && column_last};
       c1_first <= {c1_first[0], running && (column == 7'd0)};
-      if (column_busy) begin
-        c1_field <= {c1_field[1:0], column[1:0]};
-      end
+      c1_field <= {c1_field[1:0], column[1:0]};
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !column_busy |-> c1_field === {c1_field[1:0], column[1:0]});
 
   logic [11:0] even_level;
   logic [11:0] odd_level;
   logic [11:0] c3_upper;
   logic [11:0] c3_lower;
+  logic        c3_valid;
   logic        c3_last;
   logic        c3_first;
 
@@ -227,6 +218,7 @@ module lde_vinterp
   // blend of the two rows
   logic signed [18:0] c4_slope;
   logic [11:0]        c4_upper;
+  logic               c4_valid;
   logic               c4_last;
   logic               c4_first;
 
@@ -241,20 +233,15 @@ module lde_vinterp
       c4_valid <= c3_valid;
       c4_last <= c3_last;
       c4_first <= c3_first;
-      if (column_busy) begin
-        c4_upper <= c3_upper;
-        c4_slope <= (signed'({1'b0, c3_lower}) - signed'({1'b0, c3_upper})) * signed'({1'b0, weight});
-      end
+      c4_upper <= c3_upper;
+      c4_slope <= (signed'({1'b0, c3_lower}) - signed'({1'b0, c3_upper})) * signed'({1'b0, weight});
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !column_busy |->
-    (c4_upper === c3_upper) &&
-    (c4_slope === (signed'({1'b0, c3_lower}) - signed'({1'b0, c3_upper})) * signed'({1'b0, weight})));
 
   // rounding
   logic signed [18:0] blended;
   logic [11:0]        c5_blended;
+  logic               c5_valid;
   logic               c5_last;
   logic               c5_first;
 
@@ -270,13 +257,9 @@ module lde_vinterp
       c5_valid <= c4_valid;
       c5_last <= c4_last;
       c5_first <= c4_first;
-      if (column_busy) begin
-        c5_blended <= blended[11:0];
-      end
+      c5_blended <= blended[11:0];
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !column_busy |-> c5_blended === blended[11:0]);
 
   // clamp to the minimum level
   logic [11:0] floor_level;
