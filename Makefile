@@ -165,10 +165,10 @@ check-insertion: $(BUILD)/final.def
 	  $(PNR_RUN) -no_init tests/check_insertion.tcl > $(dir $(DESIGN_DEF))check_insertion.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|func|shift) " $(dir $(DESIGN_DEF))check_insertion.log; exit $$status
 
-# free sinks on the clock leaves, kept for the registers that a functional ECO adds; RESERVE_BASE names the
-# layout before an ECO to report what it used
+# clock leaves against the fanout limit, with their free sinks; RESERVE_BASE names the layout before an ECO to
+# report what it changed
 RESERVE_DEF ?= $(BUILD)/final.def
-RESERVE ?= 1
+RESERVE ?= 0
 RESERVE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,512x64 512x16 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_typ_1p20V_25C.lib)
 .PHONY: check-reserve

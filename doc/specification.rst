@@ -345,11 +345,16 @@ In mode ``func`` both clocks run at their rates and ``scan_en`` is 0. In mode ``
 both clocks run at 25 MHz, ``scan_en`` is 1, clock gates pass the clock through their test
 enable and the internal resets are held inactive.
 
-Every leaf net of each clock tree must keep at least one free sink under Liberty's fanout
-limit (8 for the kit's cells). This holds for ``core_clk`` and ``ring_clk``, for the
-branches of the inferred clock gates and for the branches below the root gate and the
-shadow gate, so a clock with ``L`` leaves has at least ``L`` free sinks. The reserve lets a
-functional ECO join its new registers to existing leaves without a new clock buffer.
+No clock leaf drives more than Liberty's fanout limit of sinks (8 for the kit's cells), and
+a leaf is not kept below it for a later change. A functional ECO adds no sink to a clock
+leaf and no link to a scan chain. Each of its new registers takes an unused spare flop (see
+Spare cells) on the clock branch that the register needs. A branch is the clock port, or the
+clock gate, at the root of the register's clock net, and clock gates with the same enable
+net on the same branch count as one. In the metal-only revision the spare flop becomes the
+register. In the placement ECO the spare flop is removed, and the new register is placed
+where it stood, on its clock leaf and in its scan-chain link, between the same scan input
+net and the same scan loads. An ECO that finds no unused spare flop on a branch is not
+built.
 
 Spare cells
 -----------

@@ -41,13 +41,14 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/source.py $(ECO_SRC)
 
-# the change's new registers, which the metal-only revision puts on spare flops of named clock nets, so that
-# synthesis gives them no clock gate of their own and builds their enables in logic
+# the change's new registers, which both revisions put on spare flops of named clock nets (in metal, or in the
+# place and chain link of the spare in the placement ECO), so that synthesis gives them no clock gate of their
+# own and builds their enables in logic
 ECO_UNGATED := u_map.pass_fast_threshold u_map.u_filter.f9_fast u_regfile.fast_threshold
 
 # the ECO RTL, synthesized by the base's script
 $(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/lde_synth.sdc eco/eco.mk
-	SYNTH_CELLS="$(if $(filter 1,$(ECO_METAL)),$(ECO_SYNTH_CELLS))" SYNTH_UNGATED="$(if $(filter 1,$(ECO_METAL)),$(ECO_UNGATED))" \
+	SYNTH_CELLS="$(if $(filter 1,$(ECO_METAL)),$(ECO_SYNTH_CELLS))" SYNTH_UNGATED="$(ECO_UNGATED)" \
 	  $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 
@@ -91,12 +92,16 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/edits.tcl $(ECO_LAYOUT_SCRIPT) eco/readback.t
 	BASE_ODB=$(BUILD)/final.odb EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$@ ECO_BUILD=$(ECO_BUILD) \
 	  FLOW_SDC=$(FLOW_SDC) PROJECT_FLOW=$(abspath flow) PROJECT_ECO=$(abspath eco) $(PNR_RUN) $(ECO_LAYOUT_SCRIPT) \
 	  > $(ECO_BUILD)/layout.log 2>&1 || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
-	grep -E "^(ECO cells|nets rerouted|metal-only: (spare cells used|cells added))|violations\.$$" $(ECO_BUILD)/layout.log | tail -5
+	grep -E "^(ECO cells|nets rerouted|fallback: [0-9]|metal-only: (spare cells used|cells added))|violations\.$$" $(ECO_BUILD)/layout.log | tail -6
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.odb
 	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	# the base's constraints may take a spare flop as a clock's mean arrival; where the placement ECO removed it, the
+	# register in its place and on its leaf stands in
+	grep "^fallback: .* takes " $(ECO_BUILD)/layout.log | tr -d '\\' | while read -r word register takes spare rest; do \
+	  sed -i "s|{$$spare/|{$$register/|g" $(ECO_RESULTS)/5_route.sdc; done
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final.spef
@@ -149,8 +154,8 @@ eco-bench: $(ECO_SRC)/design.json
 
 # the project's own checks on the ECO layout
 ECO_CHECKS := eco-check-insertion eco-check-reserve eco-check-spares eco-check-floorplan eco-scan-shift eco-four-state eco-power \
-  eco-equivalence
-.PHONY: $(ECO_CHECKS)
+  eco-equivalence $(if $(filter 0,$(ECO_METAL)),eco-check-fallback)
+.PHONY: $(ECO_CHECKS) eco-check-fallback
 
 eco-checks:
 	status=0; \
@@ -162,9 +167,14 @@ eco-checks:
 eco-check-insertion: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory check-insertion DESIGN_DEF=$(ECO_BUILD)/final.def
 
-# the ECO spends the base's reserve, so only the fanout limit holds here
 eco-check-reserve: $(ECO_BUILD)/final.def
-	$(MAKE) --no-print-directory check-reserve RESERVE_DEF=$(ECO_BUILD)/final.def RESERVE=0 RESERVE_BASE=$(BUILD)/final.def
+	$(MAKE) --no-print-directory check-reserve RESERVE_DEF=$(ECO_BUILD)/final.def RESERVE_BASE=$(BUILD)/final.def
+
+# the placement ECO's new registers, each in the place, clock leaf and scan link of a spare flop that it took
+eco-check-fallback: $(ECO_BUILD)/final.def
+	python3 tests/check_fallback_leaves.py --def $(ECO_BUILD)/final.def --base $(BUILD)/final.def \
+	  $(foreach lib,$(RESERVE_LIBERTY),--liberty $(lib)) --clock core_clk --clock ring_clk > $(ECO_BUILD)/fallback_leaves.txt; \
+	  status=$$?; cat $(ECO_BUILD)/fallback_leaves.txt; exit $$status
 
 eco-check-spares: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_BUILD)/final.def

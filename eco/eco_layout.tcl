@@ -26,6 +26,22 @@ source $::env(PROJECT_FLOW)/layers.tcl
 source $::env(PROJECT_FLOW)/global_route.tcl
 global_route -start_incremental
 
+# scan inputs and the inputs of one-input cells before the patch, so that the chain links that it gives new
+# registers can be taken back
+set inputs_before {}
+foreach inst [$block getInsts] {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+  }
+  foreach iterm $inputs {
+    set pin [[$iterm getMTerm] getName]
+    if {[llength $inputs] == 1 || $pin eq "SCD"} {
+      dict set inputs_before "[$inst getName]/$pin" [[$iterm getNet] getName]
+    }
+  }
+}
+
 # the netlist patch, which also names the nets whose pins it changes (eco_nets)
 source $::env(EDITS)
 source $::env(PROJECT_ECO)/readback.tcl
@@ -62,24 +78,132 @@ proc mean_place {inst} {
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-# a new register takes the free stretch of a row nearest the register whose clock leaf and scan chain it joins,
-# which the patch chose (eco_places); it is set in the row's orientation and held there while the other new cells
-# are legalized around it, since a smaller cell that starts on it would otherwise push it far away
-proc row_orient {y} {
-  foreach row [[ord::get_db_block] getRows] {
-    if {[lindex [$row getOrigin] 1] == $y} {
-      return [$row getOrient]
+# a new register takes the place, clock leaf and scan link of an unused spare flop on its clock branch, so that
+# no leaf gains a sink and no chain gains a link; the patch's own leaf and link for it are taken back first
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "undriven [$net getName]" }
+    set inst [$driver getInst]
+    # gates that share an enable net on one clock are one branch, since synthesis splits a large enable group
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      set enable [[$inst findITerm GATE] getNet]
+      set enable [expr {$enable eq "NULL" ? [$inst getName] : [$enable getName]}]
+      return "$enable, [clock_source [[$inst findITerm CLK] getNet]]"
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return "cell [$inst getName]" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return "deep [$net getName]"
+}
+
+set new_registers [lsort [dict keys $eco_places]]
+set chain_roots {}
+foreach name $new_registers {
+  set net [[[$block findInst $name] findITerm SCD] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $eco_places [string map {\\ {}} [[$driver getInst] getName]]]} break
+    set net [[[$driver getInst] findITerm SCD] getNet]
+  }
+  dict set chain_roots $name $net
+}
+foreach name $new_registers {
+  set inst [$block findInst $name]
+  set root [dict get $chain_roots $name]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $inputs_before $key] && [dict get $inputs_before $key] eq [$root getName]} {
+      $iterm disconnect
+      $iterm connect $root
     }
   }
-  error "no row starts at y $y"
+  [$inst findITerm SCD] disconnect
+  lappend eco_nets [$root getName]
 }
-dict for {name place} $eco_places {
+
+# spare flops whose data input is still tied, by clock branch as the layout has it
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match *.spare_flop_* $name] || [$inst findITerm CLK] eq "NULL"} continue
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL" || ![string match *spare_tie_net* [$data getName]]} continue
+  dict set spare_flops $name [list $inst [clock_source [[$inst findITerm CLK] getNet]]]
+}
+
+# the spare of the register's own unit first, then the one nearest the place that the patch chose
+set spare_ties {}
+foreach name $new_registers {
   set inst [$block findInst $name]
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  set unit [regsub {\.[^.]*$} $name {}]
+  lassign [dict get $eco_places $name] want_x want_y
+  set best {}
+  dict for {spare entry} $spare_flops {
+    lassign $entry candidate candidate_source
+    if {$candidate_source ne $source} continue
+    lassign [$candidate getLocation] x y
+    set cost [list [expr {[string first "$unit.spare_flop_" $spare] != 0}] \
+      [expr {abs($x - $want_x) + abs($y - $want_y)}] $spare]
+    if {$best eq {} || [lindex $cost 0] < [lindex $best 0] ||
+        ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+      set best $cost
+    }
+  }
+  if {$best eq {}} { error "eco: no unused spare flop on the clock branch of $source for $name" }
+  set spare [lindex $best 2]
+  set spare_inst [lindex [dict get $spare_flops $spare] 0]
+  dict unset spare_flops $spare
+
+  foreach pin {CLK SCE SCD} {
+    set net [[$spare_inst findITerm $pin] getNet]
+    if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+      lappend eco_nets [[[$inst findITerm $pin] getNet] getName]
+      [$inst findITerm $pin] disconnect
+    }
+    [$inst findITerm $pin] connect $net
+    lappend eco_nets [$net getName]
+  }
+  set output [[$inst findITerm Q] getNet]
+  set spare_output [[$spare_inst findITerm Q] getNet]
+  if {$spare_output ne "NULL"} {
+    foreach iterm [$spare_output getITerms] {
+      if {[$iterm getInst] eq $spare_inst} continue
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach bterm [$spare_output getBTerms] {
+      $bterm disconnect
+      $bterm connect $output
+    }
+  }
+  lappend eco_nets [$output getName]
+  lappend spare_ties [[$spare_inst findITerm D] getNet]
+
+  set place [$spare_inst getLocation]
+  set orient [$spare_inst getOrient]
+  odb::dbInst_destroy $spare_inst
+  if {$spare_output ne "NULL"} { odb::dbNet_destroy $spare_output }
   # the orientation first, since the location is the corner of the placed outline
-  $inst setOrient [row_orient [lindex $place 1]]
+  $inst setOrient $orient
   $inst setLocation {*}$place
   $inst setPlacementStatus FIRM
+  puts "fallback: $name takes $spare on [[[$inst findITerm CLK] getNet] getName] ($source)"
 }
+puts "fallback: [llength $new_registers] new registers on spare flops"
 
 # cells whose inputs are new cells too take two rounds to settle
 for {set round 0} {$round < 3} {incr round} {
@@ -146,6 +270,9 @@ foreach inst [$block getInsts] {
   }
 }
 set tie_nets {}
+foreach net $spare_ties {
+  dict set tie_nets [$net getName] $net
+}
 # only in the 30 um square around each new cell, so that the pool's other spares stay
 foreach inst $new_cells {
   lassign [$inst getLocation] x y

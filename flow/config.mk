@@ -49,12 +49,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # the sign-off times the slow corner with 12% more wire capacitance than the flow's estimates, which cost the
 # long lane product paths up to 0.3 ns, so repairs after the clock tree keep that much in hand
 export SETUP_SLACK_MARGIN = 0.3
-# a leaf drives one sink fewer than Liberty's fanout limit of 8, so that a functional ECO can
-# join its new registers to existing leaves
-export CTS_CLUSTER_SIZE = 7
+export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 800
 export CTS_MAX_SKEW = 0.2
-export CTS_MAX_SLEW = 0.2
+# the sign-off's clock-pin slew limit of 150 ps holds at the typical corner; the tree is built to it at the slow
+# corner, so that no leaf needs a larger buffer afterwards
+export CTS_MAX_SLEW = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 export PRE_CTS_TCL = $(PROJECT)/flow/cts.tcl

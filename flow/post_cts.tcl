@@ -6,9 +6,8 @@ source [file join $::env(PROJECT_FLOW) port_buffers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# a leaf whose sinks see over 175 ps at the slow corner gets the next larger buffer, since the sign-off holds
-# clock pins to 150 ps at the typical corner, about 0.77 of the slow corner's slew, and a register that an ECO
-# adds to a leaf raises its slew by about 10 ps more
+# a leaf that leaves one of its sinks over the tree's slew limit at the slow corner gets the next larger cell
+set limit $::env(CTS_MAX_SLEW)
 set stronger 0
 foreach leaf [get_cells clkbuf_leaf_*] {
   set output [get_pins -of_objects $leaf -filter "direction == output"]
@@ -17,7 +16,7 @@ foreach leaf [get_cells clkbuf_leaf_*] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   set master [get_property $leaf ref_name]
-  if {$worst > 0.175 && [regexp {^(sg13g2_buf_)(\d+)$} $master -> base size] && $size < 16} {
+  if {$worst > $limit && [regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> base size] && $size < 16} {
     replace_cell $leaf $base[expr {$size * 2}]
     incr stronger
   }

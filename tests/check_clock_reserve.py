@@ -2,7 +2,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 
 def fail(message):
@@ -200,8 +200,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--clock', action='append', required=True)
     parser.add_argument('--unit', action='append', default=[], help='NAME=PREFIX of the unit\'s register names')
-    parser.add_argument('--reserve', type=int, default=1, help='free sinks that every leaf must keep')
-    parser.add_argument('--base', help='DEF of the layout before the ECO, to report the reserve it used')
+    parser.add_argument('--reserve', type=int, default=0, help='free sinks that every leaf must keep')
+    parser.add_argument('--base', help='DEF of the layout before the ECO, to report what it changed')
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -223,6 +223,8 @@ def main():
               % (clock, total['leaves'], total['sinks'], total['free'], total['fewest'], total['over']))
         if total['unlimited']:
             failed.append('%s: %d leaves driven by the port' % (clock, total['unlimited']))
+        fill = Counter(len(leaf['sinks']) for leaf in leaves)
+        print('  sinks on a leaf: %s' % ', '.join('%d on %d' % (sinks, fill[sinks]) for sinks in sorted(fill)))
         branches = defaultdict(list)
         for leaf in leaves:
             branches[leaf['branch']].append(leaf)
@@ -258,7 +260,7 @@ def main():
         print('FAIL %s' % message)
     if len(failed) > 20:
         print('FAIL and %d more' % (len(failed) - 20))
-    print('%s clock reserve: %d failed' % ('FAIL' if failed else 'PASS', len(failed)))
+    print('%s clock leaves: %d failed' % ('FAIL' if failed else 'PASS', len(failed)))
     sys.exit(1 if failed else 0)
 
 
