@@ -93,6 +93,69 @@ foreach entry $::env(SDC) {
     puts "FAIL $mode: no clock reaches a register"
     set failed 1
   }
+
+  # insertion by gate level: the clock gates above each pin, through buffers and inverters
+  set levels {}
+  set gate_pins {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20} continue
+    set path {}
+    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver ""
+      foreach iterm [[$block findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} {
+        lappend path "port $net"
+        break
+      }
+      set inst [$driver getInst]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+      }
+      if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        set gate [$inst getName]
+        lappend path [expr {[string match *u_root_gate* $gate] || [string match *u_shadow_gate* $gate] ? $gate : "inferred"}]
+        dict set gate_pins $gate [list [get_property [get_pins $gate/CLK] arrival_max_rise] \
+          [get_property [get_pins $gate/GCLK] arrival_max_rise] [lindex $path end]]
+        set net [[$inst findITerm CLK] getNet]
+      } elseif {[llength $inputs] == 1} {
+        set net [[lindex $inputs 0] getNet]
+      } else {
+        lappend path "cell [$inst getName]"
+        break
+      }
+      if {$net eq "NULL"} {
+        lappend path open
+        break
+      }
+      set net [$net getName]
+    }
+    set level [join [lreverse $path] " / "]
+    if {![dict exists $levels $level]} { dict set levels $level {0 0.0 0.0} }
+    lassign [dict get $levels $level] count sum most
+    dict set levels $level [list [incr count] [expr {$sum + $arrival}] [expr {max($most, $arrival)}]]
+  }
+  dict for {level found} $levels {
+    lassign $found count sum most
+    puts [format "%-6s level %-40s %5d pins, mean %.3f ns, worst %.3f ns" $mode $level $count [expr {$sum / $count}] $most]
+  }
+  set gate_levels {}
+  dict for {gate found} $gate_pins {
+    lassign $found input output kind
+    if {![dict exists $gate_levels $kind]} { dict set gate_levels $kind {} }
+    dict lappend gate_levels $kind [list $input [expr {$output - $input}]]
+  }
+  dict for {kind found} $gate_levels {
+    set inputs [lmap entry $found { lindex $entry 0 }]
+    set delays [lmap entry $found { lindex $entry 1 }]
+    puts [format "%-6s gates %-20s %4d, clock pin %.3f to %.3f ns (mean %.3f), gate delay %.3f to %.3f ns" $mode $kind \
+      [llength $found] [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
+      [expr {[tcl::mathop::+ {*}$inputs] / [llength $inputs]}] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  }
 }
 
 if {$failed} {
