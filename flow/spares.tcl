@@ -2,12 +2,13 @@
 #
 # Each pool serves one unit of the change and is named inside it. Its counts are at least 1.5 times the larger of
 # two needs in its region: the change synthesized onto the spare types with the buffers that the placement ECO's
-# routed layout needed there, and the spares that the first metal-only build took from the pool; four delay cells
-# and four antenna diodes are kept for repair by metal (the floorplan document, "Spare cells", gives the
-# derivation). Spare flops are clocked sinks of a named clock net whose enable covers every load of the register
-# that each will hold, with the reset of their domain and scan_en, their D input tied low; scan stitching puts them
-# in the chains of their domain like every other register. Every input of a combinational spare is tied low and its
-# output is open.
+# routed layout needed there, and the most that a metal-only build took from the pool. The mapping takes the nearest
+# spare of a type, so a pool whose use grew with its size holds 1.5 times what it and its neighbouring pool took
+# together. Four delay cells and four antenna diodes are kept for repair by metal (the floorplan document, "Spare
+# cells", gives the derivation). Spare flops are clocked sinks of a named clock net whose enable covers every load
+# of the register that each will hold, with the reset of their domain and scan_en, their D input tied low; scan
+# stitching puts them in the chains of their domain like every other register. Every input of a combinational spare
+# is tied low and its output is open.
 #
 # spares::add runs after the floorplan and before global placement, so that the placer counts the spares' area;
 # spares::place runs after global placement and sets each spare beside the registers of the change's unit
@@ -29,12 +30,12 @@ namespace eval spares {
   # enable narrower than the loads of the register that the spare will hold, and the tree is frozen in metal
   variable pools {
     {u_regfile {u_regfile.cut_threshold[0]} ring_clk {{u_regfile.cut_threshold\[*\]} {u_ring_node.access_address\[*\]}} {
-      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 66 sg13g2_nand2_1 33 sg13g2_nor2_1 26 sg13g2_a21oi_1 8 sg13g2_a22oi_1 26
+      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 66 sg13g2_nand2_1 33 sg13g2_nor2_1 26 sg13g2_a21oi_1 9 sg13g2_a22oi_1 26
       sg13g2_o21ai_1 12 sg13g2_buf_2 53 sg13g2_buf_4 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
     {u_shadow {u_shadow.cfg[732]} u_shadow_gate {{u_shadow.cfg\[73[2-9]\]} {u_shadow.cfg\[74[0-3]\]}} {
-      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 12 sg13g2_buf_2 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
+      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 24 sg13g2_buf_2 3 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
     {u_map {u_map.pass_threshold[0]} u_root_gate {{u_map.pass_threshold\[*\]}} {
-      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 36 sg13g2_a22oi_1 24 sg13g2_buf_2 6 sg13g2_dlygate4sd3_1 4
+      sg13g2_sdfrbpq_1 18 sg13g2_inv_1 36 sg13g2_a22oi_1 38 sg13g2_buf_2 6 sg13g2_dlygate4sd3_1 4
       sg13g2_antennanp 4}}
     {u_map.u_filter {u_map.u_filter.f9_attack} u_root_gate {{u_map.u_filter.f9_pooled\[*\]}} {
       sg13g2_sdfrbpq_1 2 sg13g2_inv_1 42 sg13g2_nand2_1 32 sg13g2_nor2_1 12 sg13g2_a21oi_1 4 sg13g2_a22oi_1 40
@@ -248,11 +249,52 @@ proc spares::place {} {
   puts "spares: $placed spare and tie cells set beside their anchors"
 }
 
+# a row around each register whose data input or output is joined to a functional port, straight or through one
+# buffer or inverter, since no spare takes a port register's place or the site beside it
+proc spares::port_boxes {} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 3.8]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(scan_|core_clk|ring_clk|core_rst|ring_rst)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pins [$inst getITerms]
+      set signals {}
+      foreach pin $pins {
+        if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} { lappend signals $pin }
+      }
+      if {[llength $signals] == 2 && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+        foreach pin $signals { lappend nets [$pin getNet] }
+      }
+    }
+    foreach joined $nets {
+      foreach iterm [$joined getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm GCLK] eq "NULL" &&
+            [[$iterm getMTerm] getName] in {D Q}} {
+          dict set found [$inst getName] $inst
+        }
+      }
+    }
+  }
+  set boxes {}
+  dict for {name inst} $found {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
 # a spare that legalization put in a keep-out moves out of it, and is made legal again; then the combinational
 # spares and tie cells stay where they are
 proc spares::hold {} {
   set block [ord::get_db_block]
-  set boxes [keep_outs]
+  set boxes [concat [keep_outs] [port_boxes]]
   # legalization may push a spare back in, so it moves further out each round
   for {set round 1} {$round <= 4} {incr round} {
     set moved 0
@@ -266,12 +308,12 @@ proc spares::hold {} {
         incr moved
       }
     }
-    puts "spares: round $round moved $moved spares out of the SRAM keep-outs"
+    puts "spares: round $round moved $moved spares out of the SRAM keep-outs and the port registers' rows"
     if {!$moved} break
     detailed_placement
   }
   if {$moved} {
-    error "spares: $moved spares are still in the SRAM keep-outs"
+    error "spares: $moved spares are still in the SRAM keep-outs or beside port registers"
   }
   set held 0
   foreach inst [$block getInsts] {
