@@ -37,44 +37,32 @@ if {$worst < $hold_margin} {
   global_route -start_incremental
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 \
                       -endpoint_path_count 1] {
     puts "hold ECO: [get_full_name [$path_end pin]] slack [format %.3f [sta::time_sta_ui [$path_end slack]]]"
   }
+  # the fillers go first, since the repair places its cells where the rows are free and took a delay cell for an
+  # SRAM pin several hundred microns away
+  remove_fillers
   repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}] -skip_pin_swap
+  # resized cells are legalized and routed again with the new ones
   set added {}
+  set resized 0
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      dict set added [$inst getName] $inst
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      dict set added $name $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      dict set added $name $inst
+      incr resized
     }
   }
-  puts "hold ECO: [dict size $added] cells added"
+  puts "hold ECO: [expr {[dict size $added] - $resized}] cells added, $resized resized"
 
-  # fillers beside each new cell make room for it
-  set bin [ord::microns_to_dbu 10.0]
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      dict lappend fillers "[expr {$x / $bin}] [expr {$y / $bin}]" $inst
-    }
-  }
   set nets {}
   dict for {name inst} $added {
-    lassign [$inst getLocation] x y
-    for {set dx -1} {$dx <= 1} {incr dx} {
-      for {set dy -1} {$dy <= 1} {incr dy} {
-        set key "[expr {$x / $bin + $dx}] [expr {$y / $bin + $dy}]"
-        if {[dict exists $fillers $key]} {
-          foreach filler [dict get $fillers $key] {
-            odb::dbInst_destroy $filler
-          }
-          dict unset fillers $key
-        }
-      }
-    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -96,6 +84,23 @@ if {$worst < $hold_margin} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  set far 0
+  dict for {name inst} $added {
+    lassign [$inst getLocation] x y
+    set load_x {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set box [$load getBBox]
+            lappend load_x [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+          }
+        }
+      }
+    }
+    if {[llength $load_x] && [tcl::mathfunc::min {*}$load_x] > [ord::microns_to_dbu 200.0]} { incr far }
+  }
+  puts "hold ECO: $far new or resized cells more than 200 um from every cell that they drive"
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   check_placement
 
