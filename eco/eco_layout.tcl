@@ -120,14 +120,42 @@ foreach name $new_registers {
   }
   dict set chain_roots $name $net
 }
+# the nets that a chain's root reaches through buffers and inverters, such as a hold buffer that drives the next
+# scan input and logic as well, where the patch moved only the scan input
+proc chain_nets {net} {
+  set found [list [$net getName]]
+  set pending [list $net]
+  while {[llength $pending] && [llength $found] < 64} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set inputs 0
+      set output NULL
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { incr inputs }
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set output [$pin getNet] }
+      }
+      if {$inputs == 1 && $output ne "NULL" && [lsearch -exact $found [$output getName]] < 0} {
+        lappend found [$output getName]
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
 foreach name $new_registers {
   set inst [$block findInst $name]
   set root [dict get $chain_roots $name]
+  set links [chain_nets $root]
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[dict exists $inputs_before $key] && [dict get $inputs_before $key] eq [$root getName]} {
+    if {[dict exists $inputs_before $key] && [lsearch -exact $links [dict get $inputs_before $key]] >= 0} {
+      set before [$block findNet [dict get $inputs_before $key]]
       $iterm disconnect
-      $iterm connect $root
+      $iterm connect $before
+      lappend eco_nets [$before getName]
     }
   }
   [$inst findITerm SCD] disconnect
