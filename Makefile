@@ -209,6 +209,7 @@ signoff:
 
 signoff-base: $(BUILD)/final.gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/lde.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
@@ -217,7 +218,7 @@ signoff-base: $(BUILD)/final.gds
 
 signoff-eco: $(BUILD)/final.gds
 	status=0; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory eco-gds eco-views || status=1; \
 	signoff run signoff/lde_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

@@ -145,6 +145,7 @@ $(ECO_VIEWS)/lde_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/lde_%.spef $(ECO_VIE
 	VIEW_CORNER=$* ODB=$(ECO_BUILD)/final.odb SPEF=$(ECO_VIEWS)/lde_$*.spef VIEW_SDC=$(ECO_VIEWS)/views.sdc \
 	  VIEW_LIB=$@ VIEW_LEF=$(ECO_VIEWS)/lde.lef $(PNR_RUN) flow/views.tcl > $(ECO_VIEWS)/lde_$*.log 2>&1 \
 	  || { tail -20 $(ECO_VIEWS)/lde_$*.log; exit 1; }
+	$(VIEW_HEADER) $@ $(if $(filter typ,$*),$(ECO_VIEWS)/lde.lef)
 
 $(ECO_VIEWS)/lde.lef: $(ECO_VIEWS)/lde_typ.lib
 

@@ -10,3 +10,16 @@ gds = "build/lde/final.gds"
 # they are run on their own by signoff/lde_extra_rules.toml
 [decks]
 extra_rules = false
+
+# the hand-off views committed with the release (make views, make eco-views), against those built from this layout
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/lde/views/lde*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/lde/views/lde*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/lde/views/lde*.sdc"

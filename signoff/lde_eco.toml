@@ -38,3 +38,16 @@ value = "cells_resized"
 [[goal]]
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
+
+# the hand-off views committed with the release (make views, make eco-views), against those built from this layout
+[[rebuilt]]
+committed = "views/fast_attack/*.lef"
+built = "$eco/views/lde*.lef"
+
+[[rebuilt]]
+committed = "views/fast_attack/*.lib"
+built = "$eco/views/lde*.lib"
+
+[[rebuilt]]
+committed = "views/fast_attack/*.sdc"
+built = "$eco/views/lde*.sdc"
