@@ -419,7 +419,11 @@ def workload_runs(activity, signal, period_ns, workload_ns):
 
 def duties(design, report):
     activity = design.activity
-    period = report["figures"]["period_ns"]
+    # a power-only run reports no period, so the core clock's comes from design.json
+    period = report["figures"].get("period_ns")
+    if period is None:
+        with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")) as handle:
+            period = json.load(handle)["clocks"][0]["period_ns"]
     span = report["figures"]["workload_ns"]
     rows = {}
 
