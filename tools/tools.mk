@@ -15,8 +15,9 @@ export TOOL_COMMANDS
 # equivalence of a netlist of the layout with the RTL, the final one unless GATES_DESIGN names another
 .PHONY: equivalence
 # EQUIV_DESIGN_JSON, EQUIV_SYNTH and EQUIV_WORK name another revision's sources, netlist and folder;
-# EQUIV_STAGES_JSON names the sources of the hints, and EQUIV_HINTS=0 leaves them out
+# EQUIV_STAGES_JSON names the sources of the hints, and EQUIV_HINTS=0 leaves them out; EQUIV_RENAMES names a file of
+# instance renames for the netlist's copy
 equivalence:
 	EQUIV_DESIGN_JSON=$(EQUIV_DESIGN_JSON) EQUIV_SYNTH=$(EQUIV_SYNTH) EQUIV_WORK=$(EQUIV_WORK) EQUIV_HINTS=$(EQUIV_HINTS) \
-	  EQUIV_STAGES_JSON=$(EQUIV_STAGES_JSON) \
+	  EQUIV_STAGES_JSON=$(EQUIV_STAGES_JSON) EQUIV_RENAMES=$(EQUIV_RENAMES) \
 	  bash tools/eqcheck/run.sh $(GATES_DESIGN)

@@ -59,6 +59,26 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 rm "$inputs/layout.v"
 
+# the spare flops of a metal-only ECO keep their names in the layout; in the copy each takes the name of the register
+# that it holds (EQUIV_RENAMES, one pair a line), since the checker finds no partner for them by function alone
+if [ -n "${EQUIV_RENAMES:-}" ]; then
+  python3 - "$EQUIV_RENAMES" "$inputs/net.v" <<'PYTHON' || fail "the renames of $EQUIV_RENAMES do not fit the netlist"
+import sys
+text = open(sys.argv[2]).read()
+count = 0
+for line in open(sys.argv[1]):
+    if not line.strip():
+        continue
+    old, new = line.split()
+    if text.count("\\" + old + " ") != 1:
+        sys.exit("%s is not one instance of the netlist" % old)
+    text = text.replace("\\" + old + " ", "\\" + new + " ")
+    count += 1
+open(sys.argv[2], "w").write(text)
+print("eqcheck: %d instances renamed to the registers that they hold" % count)
+PYTHON
+fi
+
 # synthesis again with its stages; they guide the search and only help if they match the flow's netlist, so an
 # ECO layout, which is mostly the base's netlist, takes them from the base's sources (EQUIV_STAGES_JSON)
 stages_rtl=$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' "${EQUIV_STAGES_JSON:-$design_json}")
