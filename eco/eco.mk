@@ -186,10 +186,12 @@ eco-check-floorplan: $(ECO_BUILD)/final.def
 eco-scan-shift eco-four-state eco-power: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory $(@:eco-%=%) GATES_DESIGN=$(ECO_BUILD)/final.def
 
+# the metal-only layout's spare flops are checked under the names of the registers that they hold
 eco-equivalence: $(ECO_BUILD)/final.def
+	python3 eco/spare_names.py $(ECO_BUILD)/patch.rpt $(ECO_BUILD)/synth.v > $(ECO_BUILD)/spare_names.txt
 	$(MAKE) --no-print-directory equivalence GATES_DESIGN=$(ECO_BUILD)/final.def EQUIV_DESIGN_JSON=$(ECO_SRC)/design.json \
 	  EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/equivalence \
-	  EQUIV_STAGES_JSON=design.json
+	  EQUIV_STAGES_JSON=design.json EQUIV_RENAMES=$(abspath $(ECO_BUILD)/spare_names.txt)
 
 # where the ECO's cells landed (red) on the standard-cell density of the ECO layout, for doc/eco.rst: for the
 # metal-only revision the spares that it took (red) and those left (green), for the placement ECO its new cells
