@@ -316,3 +316,53 @@ first plan for the spares.
        needs keeps its inputs, and only an output net that nothing reads is cut.
      - ``make check-spares`` (loads on every tie cell of the layout) and the
        ``electrical`` check of ``lde`` and ``lde-eco``
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (power recovery to at most 108 mW at sign-off in both revisions)
+was reviewed against the requirements and the runs of release 1.1. The minor findings are
+that the clock-leaf reserve may go only with the rule that replaces it, stated in the
+specification and held by a check on the fallback's layout; that sizing down runs before
+the hold stage; and that holding the lanes' operands in the blanking saves almost nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L7
+     - A clock gate placed among its registers is a sink of the root gate's tree at about
+       1.7 ns; the gate and a subtree of three or four levels take its registers near
+       3.1 ns against the cap of 3.0 ns, or the tree builder moves the mean arrival that
+       the root and shadow gates' enables depend on.
+     - serious
+     - A unit's activity goes into its registers' enables, so that inferred gates one level
+       below the root stop its clock; a gate that cannot be made so stands beside the root
+       gate with its own tree. The floorplan document derives the budget of each level.
+     - The insertion check by gate level on base 1.2 (run 042); mean arrival, hold in both
+       modes at the fast corner and clock power by branch in run 042; the register
+       enables of run 040, which the mutant draw kept out of the release
+   * - L8
+     - A spare flop on its reference register's clock net inherits any gate that the
+       register comes to have, so the fast-attack threshold, whose register file bits load
+       on their own write, would load only when the cut threshold is written.
+     - serious
+     - Each pool's flops hang on a named clock net whose enable covers every load of the
+       register that each will hold: the ring clock, the shadow gate and the root gate.
+     - ``make check-spares`` traces each spare flop to its named net, and fails on a copy
+       with one spare under an inferred gate (run 041); the fast-attack cases in
+       ``lde-eco``'s ``bench`` and ``gatesim``, which write ``FAST_THRESHOLD`` alone
+   * - L9
+     - The fast-attack paths exist only after the ECO, so the base's repairs never see them,
+       and a pool sized on base 1.1 can run short on base 1.2.
+     - serious
+     - Each pool is sized again from metal-only builds on base 1.2's own tree, and the
+       change's nets stay out of downsizing, which found nothing to take (run 038).
+     - The metal-only builds of runs 041 and 042: slack at the slow corner and hold in both
+       modes at the fast corner, and ``make eco-check-spares`` (at most two thirds of each
+       type used), which failed on two types in run 041 and passes on base 1.2

@@ -92,11 +92,18 @@ addresses, so ``eco/readback.tcl`` instead ORs the threshold's bits into the rin
 data register after the multiplexer, with 33 cells written by hand, and the patch leaves
 that register alone.
 
-The base's tree keeps one free sink on every clock leaf, so each new register takes a
-leaf of its own and no leaf goes over the fanout limit. ``make eco-check-reserve`` counts
-the sinks that the ECO used. A base tree with eight sinks to a leaf left the ring clock 9
-free sinks for the ECO's 12 ring-domain registers (run 020), and three shadow registers on
-one leaf took its slew over the sign-off's limit (run 022).
+Since release 1.2 the base's leaves carry up to eight sinks with none kept free, and the
+placement ECO adds no sink: each new register takes the place, clock leaf and scan link of
+an unused spare flop of its branch, which it removes (``eco/eco_layout.tcl``, the
+specification's "Clock tree"). The patch's own leaf and scan link for the register are
+taken back first, behind a hold buffer as well. ``make eco-check-fallback`` holds the rule
+on the fallback's layout: no leaf over the fanout limit, and each new register in its
+spare's place, on its leaf, between the same scan input and loads, in a chain of its
+domain. It passes on base 1.2 (run 042) and fails on a copy with a register moved to a
+full leaf (run 041). In release 1.0, with a free sink kept on every leaf, a tree of eight
+sinks to a leaf had left the ring clock 9 free sinks for the ECO's 12 ring-domain
+registers (run 020), and three shadow registers on one leaf took its slew over the
+sign-off's limit (run 022).
 
 Metal-only layout
 -----------------

@@ -103,55 +103,94 @@ Clock tree
 ----------
 
 Each clock's tree is built after placement from its pin. ``core_clk`` reaches the datapath's
-root gate and the shadow gate first, which ``flow/cts.tcl`` places beside the pin, and
-each clock gate starts a branch of its own. Sinks are clustered seven to a leaf
-(``CTS_CLUSTER_SIZE`` in ``flow/config.mk``), one fewer than Liberty's fanout limit of 8.
-Every leaf therefore keeps the free sink that the specification reserves, so that the
-registers of a functional ECO can join existing leaves of their own clock. ``make
-check-reserve`` counts leaves, sinks and free sinks on the routed layout and fails on a
-leaf without a free sink.
+root gate and the shadow gate first, which ``flow/cts.tcl`` places beside the pin, and each
+clock gate starts a branch of its own. Sinks are clustered up to eight to a leaf
+(``CTS_CLUSTER_SIZE`` in ``flow/config.mk``), Liberty's fanout limit, and the tree is built to
+a slew of 150 ps at the slow corner (``CTS_MAX_SLEW``), the sign-off's clock-pin limit at the
+typical corner. After the tree, ``flow/post_cts.tcl`` gives a leaf the next larger cell only
+where one of its sinks still sees more than that slew (1 leaf in base 1.2). No leaf is kept
+below the limit for a later change: a functional ECO adds no sink and no scan link, and each
+of its new registers takes an unused spare flop of its branch (the specification's "Clock
+tree"). ``make check-reserve`` counts leaves and sinks on the routed layout and fails on a
+leaf over the limit; ``make eco-check-fallback`` holds the placement ECO to the rule.
 
-After the tree is built, ``flow/post_cts.tcl`` gives every leaf whose sinks see more than
-175 ps at the slow corner the next larger buffer (581 leaves), so that a leaf keeps room
-in slew as well for the register that an ECO adds to it. The sign-off holds clock pins to
-150 ps at the typical corner, about 0.77 of the slow corner's slew.
+Inferred clock gates take up to eight registers each, so that a gate drives its registers
+as a leaf does. The insertion budget of each gate level follows from the cap of 3.0 ns at
+the slow corner and the measured parts (own insertion check, base 1.2, run 042):
 
-The reserve and the stronger leaves cost 15% more leaf buffers, 0.09 ns of insertion delay
-and 0.09 ns of skew on ``core_clk``, and 1.5 mW of clock power at full load.
+.. list-table:: Insertion delay by gate level, slow corner
+   :header-rows: 1
 
-.. list-table:: Clock tree before and after the reserve
+   * - Level
+     - Clock pins
+     - Arrival at the gate's clock pin
+     - Gate delay
+     - Mean, worst arrival at the sinks
+   * - ``core_clk`` without a gate
+     - 67
+     - 
+     - 
+     - 1.857, 1.897 ns
+   * - Root gate, its branch
+     - 9,917
+     - 0.013 ns
+     - 0.173 ns
+     - 1.917, 2.059 ns
+   * - Inferred gates below the root gate (428 gates)
+     - 3,191
+     - 1.390 to 1.778 ns (mean 1.585)
+     - 0.140 to 0.205 ns
+     - 1.937, 2.167 ns
+   * - Inferred gates on ``core_clk`` (4 gates)
+     - 30
+     - 
+     - 
+     - 1.983, 2.005 ns
+   * - Shadow gate, its branch
+     - 808
+     - 0.505 ns
+     - 0.243 ns
+     - 1.991, 2.113 ns
+   * - ``ring_clk``
+     - 905
+     - 
+     - 
+     - 1.346, 1.382 ns
+
+The tree builder puts an inferred gate where a leaf would stand, and balances its clock pin
+earlier by about its own delay, so that its registers arrive with the root gate's others
+(1.937 against 1.917 ns mean). That leaves 0.83 ns of the cap above the worst sink. A gate
+placed among its registers with a subtree of its own would add its delay and three or four
+levels of about 0.3 ns each to the branch, or about 1.2 ns, and break the cap, and balancing
+the other branches to it would move the mean arrival that the port budgets and the root and
+shadow gates' enables depend on (the design review's L7). A gate that cannot be inferred
+one level below the root therefore needs a tree of its own from the pin, beside the root
+and shadow gates.
+
+.. list-table:: Clock tree of base 1.1 against base 1.2
    :header-rows: 1
 
    * - Figure
-     - Eight sinks a leaf (run 017)
-     - Seven sinks a leaf (run 023)
-   * - ``core_clk`` leaf buffers, all buffers
-     - 1,805, 2,166
-     - 2,071, 2,452
-   * - ``ring_clk`` leaf buffers, all buffers
-     - 112, 140
-     - 127, 161
-   * - ``core_clk`` latency and skew, tree builder
-     - 1.666 to 1.839 ns, 173 ps
-     - 1.751 to 1.922 ns, 171 ps
-   * - ``ring_clk`` latency and skew, tree builder
-     - 1.333 to 1.353 ns, 21 ps
-     - 1.240 to 1.263 ns, 23 ps
-   * - Worst insertion delay, routed, ``core_clk`` / ``ring_clk``
-     - 1.780 / 1.343 ns
-     - 1.871 / 1.251 ns
-   * - Worst clock-pin slew, typical corner (sign-off)
-     - 126.2 ps
-     - 116.9 ps
-   * - Clock skew, port register skew, slow corner (sign-off)
-     - 0.193, 0.106 ns
-     - 0.279, 0.123 ns
-   * - Free sinks, ``core_clk`` / ``ring_clk``
-     - 432 / 9, 1,643 full leaves
-     - 2,552 / 129, none full
-   * - Clock power, typical corner, full load / no input
-     - 23.14 / 0.698 mW
-     - 24.69 / 0.763 mW
+     - Base 1.1 (run 033)
+     - Base 1.2 (run 042)
+   * - ``core_clk`` sinks, buffers, leaf buffers (tree builder)
+     - 13,998, 2,727, 2,280
+     - 13,998, 2,505, 2,101
+   * - ``core_clk`` leaves with 8 and 7 sinks
+     - none and 841 (limit 7)
+     - 831 and 794
+   * - Leaf buffers made stronger after the tree
+     - 1,421
+     - 1
+   * - ``core_clk`` latency and skew after the tree (flow's estimate)
+     - 1.917 to 2.045 ns, 128 ps
+     - 1.900 to 2.074 ns, 174 ps
+   * - ``ring_clk`` sinks, buffers, leaf buffers
+     - 905, 163, 131
+     - 905, 140, 114
+   * - Worst insertion, routed, ``core_clk`` / ``ring_clk`` (own check)
+     - 2.028 / 0.966 ns
+     - 2.167 / 1.382 ns
 
 The repairs after the tree keep 0.3 ns of setup in hand (``SETUP_SLACK_MARGIN``), because
 the sign-off times the slow corner with 12% more wire capacitance than the flow's own
@@ -171,41 +210,45 @@ four rows of read-data registers at its pin edge moves out again, and the combin
 spares and their tie cells are then held in place and marked so that no repair sizes,
 buffers or removes them. ``make check-spares`` reports the pool on a routed layout and
 fails on a spare out of place, an unused spare with an input that no tie cell holds or an
-output on a net, a tie cell over eight loads, a spare flop off its branch, reset, scan
-enable or scan chain, and a type of which a change used more than two thirds.
+output on a net, a tie cell over eight loads, a spare flop clocked from another gate or
+port than its pool's named one, off its reset, scan enable or scan chain, and a type of
+which a change used more than two thirds.
 
 .. list-table:: Spare pools
    :header-rows: 1
    :widths: 16 26 26 32
 
    * - Pool
-     - Clock branch of its flops
+     - Named clock net of its flops
      - Anchors
      - Spares
    * - ``u_regfile``
-     - ``ring_clk``, ungated, as ``u_regfile.cut_threshold[0]``
+     - ``ring_clk``, ungated
      - ``u_regfile.cut_threshold``, ``u_ring_node.access_address``
-     - 18 flops, 66 INV, 33 NAND2, 26 NOR2, 8 AOI21, 26 AOI22, 12 OAI21, 53 BUF2, 3 BUF4,
-       4 delay, 4 diodes: 253
+     - 18 flops, 66 INV, 33 NAND2, 26 NOR2, 9 AOI21, 26 AOI22, 12 OAI21, 53 BUF2, 3 BUF4,
+       4 delay, 4 diodes: 254
    * - ``u_shadow``
-     - the shadow gate's branch, as ``u_shadow.cfg[732]``
+     - the shadow gate's output
      - ``u_shadow.cfg[732]`` to ``[743]``, the threshold's shadows
-     - 18 flops, 12 INV, 3 BUF2, 4 delay, 4 diodes: 41
+     - 18 flops, 24 INV, 3 BUF2, 4 delay, 4 diodes: 53
    * - ``u_map``
-     - the root gate's branch of the pass registers, as ``u_map.pass_threshold[0]``
+     - the root gate's output, which clocks the pass registers
      - ``u_map.pass_threshold``
-     - 18 flops, 36 INV, 24 AOI22, 6 BUF2, 4 delay, 4 diodes: 92
+     - 18 flops, 36 INV, 38 AOI22, 6 BUF2, 4 delay, 4 diodes: 106
    * - ``u_map.u_filter``
-     - the root gate's branch of the filter pipeline, as ``u_map.u_filter.f9_attack``
+     - the root gate's output, which clocks the filter pipeline
      - ``u_map.u_filter.f9_pooled``, the select's inputs
      - 2 flops, 42 INV, 32 NAND2, 12 NOR2, 4 AOI21, 40 AOI22, 32 OAI21, 17 BUF2, 4 delay,
        4 diodes: 189
 
-The 575 spares take 152 tie cells (``sg13g2_tielo``), at most eight loads each, each in the
+The 602 spares take 164 tie cells (``sg13g2_tielo``), at most eight loads each, each in the
 group of spares beside one anchor. The spare flops are ``sg13g2_sdfrbpq_1``, the scan flop
-that the design's registers use. Each is clocked from the clock net of its pool's
-reference register before the tree is built, so the tree builder takes it as a sink of
-that branch and clusters it with its neighbours; its reset is the reference register's
+that the design's registers use. Each is clocked from a named net before the tree is built:
+the clock port, or the output of the RTL's clock gate, whose enable covers every load of
+the register that the spare will hold. A reference register's own net could carry an
+inferred gate with a narrower enable, and a tree frozen in metal cannot clock the spare
+again (the design review's L8). The tree builder takes each spare flop as a sink of that
+branch and clusters it with its neighbours; its reset is the reference register's
 (the ring-domain registers of the register file have none, so theirs is tied high like
 the register's own), its scan enable is ``scan_en``, and scan stitching puts it in a chain
 of its domain like any other flop. Its data input is tied low. The spares are named
@@ -216,12 +259,16 @@ Each pool holds at least 1.5 times the larger of two needs of each type. The fir
 fast-attack RTL synthesized onto the spare types (inverter, two buffers, NAND2, NOR2, AOI21,
 AOI22, OAI21, XOR2, XNOR2, MUX2 and the scan flop's functional twin) and patched onto the
 release 1.0 base, with the 46 cells of the readback and the buffers that the 1.0 placement
-ECO's routed layout added in the pool's region (run 027). The second is what the first
-metal-only build took from each pool, since the mapping takes the nearest spare of a type
-and a region's cells draw on the pool beside them (run 028). Synthesis used no XOR2, XNOR2
-or MUX2, so the pool keeps none. Neither the placement ECO's layout nor the metal-only
-builds needed a delay cell or an antenna diode; each pool keeps four of each for repair
-by metal.
+ECO's routed layout added in the pool's region (run 027). The second is the most that a
+metal-only build took from each pool (run 028 on base 1.1, runs 041 and 042 on base 1.2's
+own tree), since the mapping takes the nearest spare of a type and a region's cells draw
+on the pool beside them. On base 1.2 the pass registers' pool took 15, 17 and 20 AOI22 as
+it grew, with the filter's pool beside it taking the rest of the 34 that every build
+used, so it holds 1.5 times the 25 that the two took together; the shadow gate's pool took
+11 to 14 inverters and holds 24. Synthesis used no XOR2, XNOR2 or MUX2, so the pool keeps
+none. Neither the placement ECO's layout nor the metal-only builds needed a delay cell or
+an antenna diode, and hold at the fast corner after the change is +0.090 ns in both
+modes (run 042); each pool keeps four of each for repair by metal.
 
 The pool's cost, release 1.0's base (run 025's layout; its clock tree from the flow's log
 of runs 022 and 023, whose final DEF is the same) against base 1.1 (run 033, the clean ``make
@@ -273,10 +320,12 @@ signoff`` of release 1.1):
 
 The 56 spare flops are clocked sinks (38 on ``core_clk``, 18 on ``ring_clk``), so they and
 their leaves cost clock power at every load; the combinational spares are tied and switch
-nothing. The core tree grew by 275 buffers and 209 leaves for its 38 new sinks: the tree
-builder clustered a different placement, and the post-tree step made 1,421 leaf buffers
-stronger where 1.0's made 581. That growth was not traced further. Idle power stays far
-below the specification's 15% of full load.
+nothing. The core tree grew by 275 buffers and 209 leaves for its 38 new sinks. Run 039
+traced it: no tree setting changed, and the tree builder clustered the whole core into
+smaller groups, with 1,010 more leaves of six sinks, while the post-tree step made 1,421
+leaf buffers stronger where 1.0's made 581, for the sink that an ECO would add. Base 1.2's
+tree (see "Clock tree") mends both. Idle power stays far below the specification's 15%
+of full load.
 
 Scan
 ----
@@ -289,3 +338,98 @@ runs north along one half of its strip and back south along the other, so that i
 and ends near the scan pins. The ring domain's flops form chain 16. No chain ends on the
 first stage of a synchronizer. The placement's design repair gives ``scan_en`` a buffer tree
 with a fanout of 8 at most.
+
+Power
+-----
+
+The power figure is the sign-off's: the final netlist with its parasitics, at the typical
+corner, in functional mode at 128 MHz, with the activity of the bench's workload run over
+its whole length. The workload's frames are 160 by 66 pixels, so a unit that works per
+line, per frame or in the passes of the vertical blank takes a larger share of the
+workload than of a 4K frame (960 of 970 clocks and 2,160 of 2,200 lines active, the passes
+in the blank). ``tests/power_table.py`` splits a sign-off's per-instance power by class, by
+unit and by clock branch, sets each unit's duty in the workload beside its duty in a 4K
+frame, and scales the part of each unit's power that follows its duty to estimate the 4K
+frame. A measure is taken only if it saves power in both.
+
+Base 1.1 before any change (the release layout rebuilt from its commit with the same final
+DEF, run 043): 120.05 mW, of which 25.15 mW is the clock network, 77.08 mW the registers
+(68.67 mW of it their clock pins), 17.07 mW logic and 0.75 mW the SRAMs; internal power
+89.92 mW, switching 30.10 mW, leakage 0.03 mW.
+
+.. list-table:: Power by unit, workload and 4K frame (estimate)
+   :header-rows: 1
+
+   * - Units
+     - Base 1.1, workload
+     - Base 1.1, 4K
+     - Base 1.2, workload
+     - Base 1.2, 4K
+   * - Four lanes
+     - 73.13 mW
+     - 78.70 mW
+     - 72.81 mW
+     - 78.39 mW
+   * - Lanes' shared tables, line buffer, back output
+     - 10.15 mW
+     - 10.38 mW
+     - 6.53 mW
+     - 6.84 mW
+   * - Input stage
+     - 1.78 mW
+     - 2.06 mW
+     - 1.46 mW
+     - 1.73 mW
+   * - Map engine's own registers
+     - 8.65 mW
+     - 8.55 mW
+     - 7.69 mW
+     - 7.58 mW
+   * - Filter, both blurs, interpolator
+     - 18.05 mW
+     - 18.05 mW
+     - 8.16 mW
+     - 8.16 mW
+   * - Pooling
+     - 4.14 mW
+     - 4.26 mW
+     - 2.93 mW
+     - 3.34 mW
+   * - Vector loader and the SRAMs
+     - 1.54 mW
+     - 1.18 mW
+     - 1.46 mW
+     - 1.01 mW
+   * - Ring node, register file, shadows, idle control
+     - 2.60 mW
+     - 2.60 mW
+     - 2.42 mW
+     - 2.42 mW
+   * - Total
+     - 120.05 mW
+     - 125.77 mW
+     - 103.46 mW
+     - 109.47 mW
+
+In base 1.1 only 15 inferred gates stood in the tree, all on the pixel input, because
+synthesis gave no gate to a register whose asynchronous clear it could not time. The
+registers that load only on an enable therefore took their clock at every edge: the map
+engine and its passes held 26.2 mW of clock power while idle in a 4K frame, and the clock
+pins of the lanes' shared tables drew 4.28 mW. These decided the measures:
+
+- Inferred gates of at most eight registers behind the reset synchronizers (run 037): 428
+  gates, 16.07 mW on the workload, and about the same in a 4K frame, since the enables
+  that they take already follow the units' duty.
+- The tree sized for what it carries (run 039): 1.48 mW, at every clock.
+- Register enables for the map engine's idle passes (run 040): 10 mW more on the workload
+  and about 11 mW in a 4K frame, not taken in release 1.2 because the mutant draw of that
+  RTL misses the bar under the locked bench.
+- Holding the operands of wide arithmetic: the logic of idle units draws under 0.2 mW in
+  the power table, so nothing is held.
+- Sizing down on the routed database: no cell was resized (run 038).
+
+Base 1.2 draws 103.46 mW at sign-off (run 042), 21.75 mW of it in the clock network, 63.70
+mW in the registers and 17.25 mW in logic, and an estimated 109.47 mW in a 4K frame. The
+map engine and its passes still hold 15.4 mW of clock power while idle in a 4K frame, in
+registers without an enable of their own, which the register enables of run 040 would
+take.
