@@ -37,3 +37,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 036,b708bce,check,,,,,,,,"the spare-pool check on release 1.0's base, rebuilt from 72d23ed (final DEF f39b61b2, release 1.0's): FAIL, 5 failed (no spare cells, each of the four pools empty)"
 037,be51503,signoff-partial,0.088,0,0.035,,,,94772,"inferred clock gates behind the reset synchronizers: synthesis times the resets and scan_en as inputs (constraints/lde_synth.sdc) and puts at most 8 registers behind a gate; 428 gates for 3,221 bits; power 103.98 mW (base 1.1 120.05); power, slack, clocks, electrical, gatesim, size, structure, crossings, equiv PASS; equivalence EQUIVALENT; spares still on reference registers' nets, so not a base candidate"
 038,be51503,trial,0.088,0,,,,,,"sizing down on run 037's routed database at the slow corner with extracted wires, tapped cones kept out: the power recovery resized 0 cells at margins 0.3 and 0.05 ns; 474 logic cells and 2,499 buffers above the smallest drive hold 1.3 mW; not taken"
+039,129aaa1,signoff-partial,0.081,0,0.051,,,,113703,"clock tree sized (eight sinks a leaf, 150 ps, upsizing only where a sink still exceeds it) on run 037's RTL and flow in a scratch worktree at four threads: power 102.50 mW (clock 20.86); 2 leaves upsized; 1886 core leaves; power, slack, clocks, electrical PASS; insertion 2.066 ns; the trace of 1.1's growth from 72d23ed and 245c49e rebuilt to the tree"
+040,4b1599b,signoff-partial,0.098,0,0.038,,,,114438,"register enables for the map engine's passes, the SRAM read flops and pooling: power 92.52 mW; bench and coverage PASS, assertions fire on five planted faults; mutants FAIL, 25 of 30 (83.3%); not taken (c845066)"
+041,fb3c48c,signoff-partial,0.108,0,0.056,,,,112955,"first base 1.2 candidate (spares on named clock nets): 103.37 mW; power, slack, clocks, electrical, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna, ir, corners, parasitics, sdc, constrained, exceptions PASS; spare check fails on a spare under an inferred gate; metal-only 103.39 mW, frozen PASS, spare check FAIL on two types (L9); fallback PASS with its check, which fails on a register moved to a full leaf"
+042,4341cbd,signoff-record,0.083,0,0.091,,0,1864800,113659,"base 1.2 whole sign-off with --record: SIGNOFF PASS, 30 passed, 103.46 mW; mutants 26 of 30 and 20 of 20; three failed builds before it (pool sizes, a spare beside a port register, a hold cell 900 um from an SRAM pin)"
+043,245c49e,signoff-partial,,,,,,,117689,"release 1.1's base rebuilt from its commit (final DEF d6bc77be, the release's) and --only power: 120.05 mW; power table by class, unit, branch and duty; 4K estimate 125.77 mW"
+042,d8d8157,signoff-record,0.083,0,0.091,,0,1864800,113659,"fast attack on base 1.2 in metal, whole sign-off with --record: SIGNOFF PASS, 31 passed, 103.48 mW; 0 cells added, moved, removed, resized; 566 nets rerouted (frozen check); 37 spare flops and 163 spare gates used; own checks PASS, equivalence with the spares' register names"
