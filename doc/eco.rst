@@ -256,3 +256,16 @@ Fillers are counted by neither. The stage removed 32,712 fillers around the new 
 filled the gaps again, which left 1,590 filler instances of the base gone, 1,509 new ones
 and 90 that kept their names at another type or place. The frozen check reports none of
 them as removed, added, moved or resized.
+
+Shift-mode setup
+----------------
+
+The fast attack's worst shift-mode setup path is a functional path that the shift mode
+times under its 7.8 ns bound: ``ring_in_frame`` to ``u_ring_node.ring_out_data[7]``
+through the readback. On release 1.1 it left +1.002 ns against the base's +2.819 ns. The
+readback taps the ring node's input through the port buffer ``input11770``, whose net grew
+from 512 to 1,068 um (+0.697 ns), and goes through two spares that the stage takes by
+distance and not by timing, ``u_regfile.spare_a21oi_1_0`` and ``u_regfile.spare_inv_1_2``
+(+1.24 ns together). On base 1.2 the same path leaves +2.138 ns against the base's +3.497
+ns (run 042). The margin is positive at every corner, and the stage does not time its
+choice of spares.

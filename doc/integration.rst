@@ -127,37 +127,43 @@ base layer are the same in both, so its masks can follow the base's.
 Software that never writes ``FAST_THRESHOLD`` sees no difference between the revisions
 except the readback of 0x0025 and 0x0026.
 
-In release 1.1 the fast-attack revision's 37 new registers are 37 of the base's 56 spare
-flops, which are sinks of the tree in both revisions, so the tree is the same cell for
-cell and no leaf of either revision drives more than Liberty's fanout limit of 8. In
-release 1.0 they were new registers on the free sinks that the base's tree keeps on every
-leaf.
+In release 1.2, as in 1.1, the fast-attack revision's 37 new registers are 37 of the
+base's 56 spare flops, which are sinks of the tree in both revisions, so the tree is the
+same cell for cell and no leaf of either revision drives more than Liberty's fanout limit
+of 8. The base's leaves carry up to eight sinks with none kept free; a placement ECO puts
+each new register in the place, leaf and scan link of an unused spare flop of its branch.
 
-.. list-table:: Power at the typical corner, 128 MHz, release 1.1 layouts (run 033)
+.. list-table:: Power at the typical corner, 128 MHz, release 1.2 layouts (runs 042 and 044)
    :header-rows: 1
 
    * - Revision
+     - Sign-off, workload
+     - 4K frame (estimate)
      - Full load, cells
      - No input, cells
      - Display off, cells
      - SRAMs at full load (estimate)
    * - Base
-     - 107.88 mW
-     - 1.793 mW (1.66%)
-     - 2.044 mW (1.89%)
+     - 103.46 mW
+     - 109.5 mW
+     - 96.68 mW
+     - 1.610 mW (1.67%)
+     - 1.852 mW (1.92%)
      - 1.14 mW
    * - Fast attack
-     - 107.90 mW
-     - 1.798 mW (1.67%)
-     - 2.049 mW (1.90%)
+     - 103.48 mW
+     - 109.5 mW
+     - 96.70 mW
+     - 1.613 mW (1.67%)
+     - 1.855 mW (1.92%)
      - 1.14 mW
 
-The idle limit is 15% of full load. These figures come from the own power check that
-release 1.1's ``make signoff`` ran on each layout (run 033). Idle power with no input rose
-by about 0.2 mW from release 1.0's 1.579 mW (base) and 1.590 mW (fast attack) (run 025),
-mostly in the clock tree, which is larger on the base with spares; the floorplan
-document's "Spare cells" gives the whole cost. The SRAMs' share rests on their Liberty tables and behavioral models
-and is an estimate.
+The sign-off figure is the whole workload run, the goal of at most 108 mW, from 120.05 mW
+(base) and 120.08 mW (fast attack) in release 1.1. The 4K-frame figure scales each unit's
+duty-dependent power from the workload's small frames to a 4K frame (the floorplan
+document's "Power"). The last four columns come from the own power check on the active part
+of the workload case and on the two idle cases; the idle limit is 15% of full load. The
+SRAMs' share rests on their Liberty tables and behavioral models and is an estimate.
 
 Views
 -----
@@ -170,3 +176,10 @@ wire capacitance at the slow corner and 12% less at the fast one, as the sign-of
 them. Each Liberty view is written in a session with only its corner loaded, from the
 SPEF of that corner. Figures that rest on the SRAMs' behavioral models, such as their share of
 power, are estimates.
+
+The small views of each release are committed: ``views/base/`` and ``views/fast_attack/``
+hold the abstract LEF, the Liberty of each corner and the SDC of each mode, as ``make
+views`` and ``make eco-views`` wrote them from release 1.2's layouts. The sign-off's
+``rebuilt`` check compares them with the views built in each ``make signoff``. The GDS,
+netlist and SPEF stay build output; the release notes in the README give the checksums of
+the GDS and netlist.

@@ -117,7 +117,8 @@ cells added, moved, removed or resized, and the frozen check against the base wi
 exception passed (``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline``).
 The frozen check counts 566 nets routed again, the metal-only stage 374: the stage counts
 the nets whose pins it changed, and the check also counts the nets whose wires the router
-moved beside them, as in release 1.1 (the ECO document's "Disturbance counts")::
+moved beside them, as release 1.1's counts were reconciled (the ECO document's
+"Disturbance counts"); release 1.2's were not traced net by net::
 
   PASS  frozen       5 of 5 items passed, 312 s
   PASS  mutants      2 of 2 items passed, 1964 s
