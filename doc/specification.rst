@@ -367,17 +367,19 @@ branch. Its types are these; a logic type that the change does not use is not ke
 each pool keeps four delay cells and four antenna diodes for repair by metal:
 
 - scan flops with reset of the type that the design's registers use, each a clocked sink of
-  the branch that a register of the change needs (the ungated ring clock beside the
-  register file, the shadow gate's branch, the pass registers' branch and the filter
-  pipeline's branch), with the reset of its domain, on ``scan_en``, in a scan chain of its
-  domain, and with its data input tied low;
+  a named clock net whose enable covers every load of the register that it will hold (the
+  ungated ring clock beside the register file, the shadow gate's output, and the root
+  gate's output for the pass registers and the filter pipeline), never of another
+  register's clock net, which can carry a narrower inferred gate, with the reset of its
+  domain, on ``scan_en``, in a scan chain of its domain, and with its data input tied
+  low;
 - inverters, buffers of two strengths, NAND2, NOR2, AOI, OAI, XOR2, XNOR2, MUX2, delay
   cells and antenna diodes, each with every input tied low and its output open;
 - tie cells of at most eight loads each, beside their loads.
 
 Spares are named inside the unit that they serve (``u_regfile``, ``u_shadow``, ``u_map``,
 ``u_map.u_filter``), and stay out of the SRAMs' keep-outs, the rows of read-data registers at
-each SRAM's pin edge and the port registers' places. The fast-attack revision adds, moves,
+each SRAM's pin edge and the row around each port register. The fast-attack revision adds, moves,
 removes and resizes no cell: a new register is a spare flop, a new gate a spare gate, and a
 base gate that the change no longer needs keeps its inputs on their nets. Its clock tree,
 SRAMs, pins and outline are the base's, with no exception.
