@@ -7,8 +7,8 @@ the local peaks of the previous frame. It is one flat block in IHP SG13G2 at 128
 with four pixel lanes, about 114,000 placed standard cells and 15 single-port SRAMs. It
 ships in two revisions: the base revision, and the fast-attack revision, which adds fast
 attack to the temporal filter as a functional ECO on the base's routed database. Since
-release 1.1 the base carries spare cells for that ECO (602 in release 1.2), and the fast-attack revision is
-a change of the metal and via layers alone.
+release 1.1 the base carries spare cells for that ECO (602 in release 1.2), and the
+fast-attack revision is a change of the metal and via layers alone.
 
 ![Routed layout](doc/layout_routed.png)
 
