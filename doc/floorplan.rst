@@ -267,7 +267,7 @@ it grew, with the filter's pool beside it taking the rest of the 34 that every b
 used, so it holds 1.5 times the 25 that the two took together; the shadow gate's pool took
 11 to 14 inverters and holds 24. Synthesis used no XOR2, XNOR2 or MUX2, so the pool keeps
 none. Neither the placement ECO's layout nor the metal-only builds needed a delay cell or
-an antenna diode, and hold at the fast corner after the change is +0.090 ns in both
+an antenna diode, and hold at the fast corner after the change is +0.091 ns in both
 modes (run 042); each pool keeps four of each for repair by metal.
 
 The pool's cost, release 1.0's base (run 025's layout; its clock tree from the flow's log
