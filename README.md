@@ -44,17 +44,14 @@ Closed:
   built from the layout by the sign-off's `rebuilt` check.
 - The recorded sign-off figures of both revisions, renewed by whole `--record` runs on
   release 1.2's layouts, the bench's figures included (run 042).
-- The kit's extra DRC rules on base 1.2's release layout: 0 markers in all six decks and
-  the main deck, in 89 minutes (run 045).
+- The kit's extra DRC rules on both release 1.2 layouts: 0 markers in all six decks and
+  the main deck (run 045 base, run 046 fast attack).
 - CI on commit `4169c91`: 25 passed, 0 failed, in 8 minutes.
 - The base's RTL is frozen at commit `eff6a97`, as in release 1.1: the register enables
   of run 040 were taken out again (below).
 
 Open (details under Open items):
 
-- The kit's extra DRC rules on the fast attack's release 1.2 layout: started at 10:11 after
-  the base's had ended (run 046), not ended when this README was written. Each takes
-  about 90 minutes here, and they run one at a time beside nothing heavy.
 - Density rules and metal fill: not run and not drawn on either revision.
 - The register enables for the map engine's idle passes (run 040), which would save about
   10 mW more, are not in release 1.2: the mutant draw of that RTL leaves 25 of 30 caught
@@ -118,7 +115,7 @@ on the base layout above, unless the row names another run.
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT, with each used spare flop named after the register that it holds; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: run 046, not ended when this README was written (release 1.1's fast attack: 0 in all six decks, run 035) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 in all six decks (run 046, on this layout) |
 
 The spares that the ECO took (red) and those left (green), between the SRAMs (blue), on the
 fast-attack layout, from `make eco-picture`:
@@ -137,7 +134,7 @@ shipped.
 |---|---|---|---|---|
 | 1.0 | `72d23ed` | run 025: clean clone, 214 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base; fast attack as a placement ECO on the base's routed database (285 cells added, 52 removed) | the kit's extra DRC rules on the base's release layout; density and fill |
 | 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | density and fill |
-| 1.2 | `4169c91` | run 044: clean clone, 85 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed | base at 103.46 mW with inferred clock gates, a tree sized for its sinks, 602 spares on named clock nets; fast attack in metal only on those spares at 103.48 mW; committed views | the kit's extra DRC rules on the fast attack (run 046); density and fill |
+| 1.2 | `4169c91` | run 044: clean clone, 85 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed | base at 103.46 mW with inferred clock gates, a tree sized for its sinks, 602 spares on named clock nets; fast attack in metal only on those spares at 103.48 mW; committed views | density and fill |
 
 Each release is named by its commit; the repository holds no release tags. The rows of
 releases 1.0 and 1.1 are as they were released; release 1.1 stays buildable from its
@@ -167,9 +164,6 @@ DEFs are release 1.2's. The integration notes in `doc/` give the power of each r
 
 ## Open items
 
-- The kit's extra DRC rules on release 1.2's fast-attack layout (run 046) had not ended
-  when this README was written; the base's layout passed all six decks (run 045), as did
-  both of release 1.1's (runs 034 and 035).
 - The GDS holds its writing date, so a rebuild gives another GDS checksum from the same
   DEF: the GDS files of runs 042 and 044 first differ at byte 18, in the header, and were
   not compared further.
