@@ -16,9 +16,9 @@ fast-attack revision is a change of the metal and via layers alone.
 
 Every figure in this README comes from release 1.2's runs unless a row names another: run
 044, the clean `make signoff` of commit `4169c91`, whose layouts are run 042's; run 042,
-the whole sign-off of both revisions with `--record`; run 045, the extra DRC rules on the
-base; and CI on commit `4169c91`. Later
-commits change documents and run records only.
+the whole sign-off of both revisions with `--record`; runs 045 and 046, the extra DRC
+rules on the base and the fast attack; and CI on commit `4169c91`. Later commits change
+documents and run records only.
 
 Closed:
 
@@ -58,6 +58,10 @@ Open (details under Open items):
   under the locked bench, and the better tests that its survivors need wait for the bench
   to open.
 - Four mutants survive in both revisions.
+- The own ECO equivalence check pairs the used spare flops by the names of their registers;
+  without them the checker ended undecided.
+- The spare pools' use moves between base builds; a later base build may need them sized
+  again.
 
 ## Base revision
 
