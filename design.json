@@ -6,6 +6,7 @@
     "rtl/lde_clock_gate.sv",
     "rtl/lde_sync.sv",
     "rtl/lde_reset_sync.sv",
+    "rtl/lde_reset_carry.sv",
     "rtl/lde_ring_node.sv",
     "rtl/lde_regfile.sv",
     "rtl/lde_update.sv",

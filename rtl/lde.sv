@@ -106,7 +106,7 @@ module lde
   logic [23:0] lb_wr_data;
   logic lb_row_ready;
 
-  // resets of both domains, each also carried into the other
+  // resets of both domains, each also carried into the other through a synchronizer of the receiving clock
   lde_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
@@ -114,7 +114,7 @@ module lde
     .rst_n_out(core_reset_n)
   );
 
-  lde_reset_sync u_ring_reset_core (
+  lde_reset_carry u_ring_reset_core (
     .clk(core_clk),
     .rst_n_in(ring_rst_n),
     .test_mode(scan_en),
@@ -128,7 +128,7 @@ module lde
     .rst_n_out(ring_reset_n)
   );
 
-  lde_reset_sync u_core_reset_ring (
+  lde_reset_carry u_core_reset_ring (
     .clk(ring_clk),
     .rst_n_in(core_rst_n),
     .test_mode(scan_en),

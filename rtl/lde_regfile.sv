@@ -73,7 +73,7 @@ module lde_regfile
   // status from the core
   lde_sync #(.WIDTH(27)) u_status_sync (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .clear_n(core_rst_n),
     .d({acknowledge, loaded, idle, frame_count_gray, overrun_count_gray, geometry_error_gray}),
     .q({acknowledge_seen, loaded_seen, idle_seen, frame_count_seen, overrun_count_seen, geometry_error_seen})
   );

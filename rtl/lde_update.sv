@@ -28,18 +28,14 @@ module lde_update (
   // request toggle, cleared with the ring domain
   lde_sync #(.WIDTH(1)) u_request_sync (
     .clk(clk),
-    .rst_n(ring_rst_n),
+    .clear_n(ring_rst_n),
     .d(request),
     .q(request_seen)
   );
 
-  // the ring's release, seen in the core one clock after the toggle synchronizer leaves reset
-  always_ff @(posedge clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      ring_ready <= 1'b0;
-    end else begin
-      ring_ready <= 1'b1;
-    end
+  // the ring's release, seen in the core one clock after the toggle synchronizer leaves its clear
+  always_ff @(posedge clk) begin
+    ring_ready <= ring_rst_n;
   end
 
   assign requested = ring_ready & ((request_seen != acknowledge) | ~loaded);

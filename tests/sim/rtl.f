@@ -11,6 +11,7 @@ rtl/lde_sram_sp.sv
 rtl/lde_clock_gate.sv
 rtl/lde_sync.sv
 rtl/lde_reset_sync.sv
+rtl/lde_reset_carry.sv
 rtl/lde_ring_node.sv
 rtl/lde_regfile.sv
 rtl/lde_update.sv
