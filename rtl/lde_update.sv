@@ -41,8 +41,9 @@ module lde_update (
   assign requested = ring_ready & ((request_seen != acknowledge) | ~loaded);
 
   // the load for a frame start is taken from the port in the clock before the input register, because the lanes read the tables with the first pixel
+  // the first load after a core reset waits for no frame start
   assign frame_start_next = rx_valid & rx_frame_start & accepting_next;
-  assign load = requested & (idle | ~frame_taken | frame_start_next);
+  assign load = requested & (idle | ~frame_taken | frame_start_next | ~loaded);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
