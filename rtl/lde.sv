@@ -67,7 +67,6 @@ module lde
   logic display_off;
   logic display_off_load;
   logic enable;
-  logic idle_req;
   logic idle;
   logic accepting;
   logic accepting_next;
@@ -240,7 +239,6 @@ module lde
     .display_off_load(display_off_load),
     .lanes_busy(lanes_busy),
     .map_busy(map_busy),
-    .idle_req(idle_req),
     .idle(idle),
     .gate_enable(gate_enable),
     .accepting(accepting),
@@ -322,7 +320,6 @@ module lde
     .rst_n(core_reset_n),
     .cfg(cfg),
     .vec_enable(vector_enable),
-    .idle_req(idle_req),
     .idle(idle),
     .in_valid(in_valid),
     .in_frame_start(in_frame_start),

@@ -10,7 +10,6 @@ module lde_idle (
   input  logic lanes_busy,
   input  logic map_busy,
 
-  output logic idle_req,
   output logic idle,
   output logic gate_enable,
   output logic accepting,
@@ -100,7 +99,8 @@ module lde_idle (
     end
   end
 
-  assign quiet_too_long = (quiet >= limit);
+  // the count runs a clock behind the port, so a period ends only with no valid input in this clock or the last
+  assign quiet_too_long = (quiet >= limit) & ~rx_valid & ~input_seen;
 
   // the drain waits a few clocks past the lanes so that the last pooled write can start the passes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,7 +126,9 @@ module lde_idle (
         end
       end
       DRAIN: begin
-        if (drained) begin
+        if (wake) begin
+          state_next = RUN;
+        end else if (drained) begin
           state_next = SLEEP;
         end
       end
@@ -159,6 +161,5 @@ module lde_idle (
 
   assign gate_enable = gate_open | (state_next != SLEEP);
   assign accepting_next = (state_next == RUN);
-  assign idle_req = (state != RUN);
 
 endmodule

@@ -8,7 +8,6 @@ module lde_map_engine
 
   input  lde_cfg_t            cfg,
   input  logic                vec_enable,
-  input  logic                idle_req,
   input  logic                idle,
 
   input  logic                in_valid,
@@ -53,7 +52,7 @@ module lde_map_engine
 
   logic clear;
 
-  assign clear = idle_req || idle;
+  assign clear = idle;
 
   // settings held for the passes of one frame
   logic            pool_done;
