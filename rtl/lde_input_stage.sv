@@ -40,6 +40,7 @@ module lde_input_stage
   logic in_frame;
   logic after_frame;
   logic surplus_counted;
+  logic ended_early;
   logic frame_full;
   logic frame_pool;
   logic [10:0] x_count;
@@ -95,7 +96,8 @@ module lde_input_stage
   assign in_frame_last = in_line_last & (in_y == last_y);
 
   // frame kind, decided at the frame start
-  assign in_full = in_valid & (frame_start_q ? (~map_ready | map_busy | ~frame_enable) : frame_full);
+  // a frame after one that ended early is safe, because the line-buffer readers restart only at a line end
+  assign in_full = in_valid & (frame_start_q ? (~map_ready | map_busy | ~frame_enable | in_frame | ended_early) : frame_full);
   assign in_pool = in_valid & (frame_start_q ? ~map_busy : frame_pool);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,6 +130,17 @@ module lde_input_stage
         x_count <= in_x + 11'd1;
         y_count <= in_y;
       end
+    end
+  end
+
+  // a frame ended by idle or by a display-off load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_early <= 1'b0;
+    end else if (in_frame_start) begin
+      ended_early <= 1'b0;
+    end else if (frame_abort) begin
+      ended_early <= 1'b1;
     end
   end
 
