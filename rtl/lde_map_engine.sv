@@ -182,6 +182,8 @@ module lde_map_engine
   logic               change_over;
   logic               scene_cut;
   logic               previous_valid;
+  logic [6:0]         map_width;
+  logic [6:0]         map_rows;
   logic               frame_pooled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,6 +202,8 @@ module lde_map_engine
       limit <= '0;
       change_over <= 1'b0;
       scene_cut <= 1'b1;
+      map_width <= '0;
+      map_rows <= '0;
     end else begin
       if (pool_done) begin
         sum_now <= frame_sum;
@@ -215,9 +219,12 @@ module lde_map_engine
       limit_high <= pass_threshold * area[18:12];
       limit <= {13'd0, limit_low} + {7'd0, limit_middle, 6'd0} + {limit_high, 12'd0};
       change_over <= (change_size > {limit, 5'd0});
+      // a map of another width or block-row count has no entries where the new blocks fetch
       if (filter_start) begin
-        scene_cut <= !previous_valid || change_over;
+        scene_cut <= !previous_valid || change_over || (pass_width != map_width) || (pass_rows != map_rows);
         sum_previous <= sum_now;
+        map_width <= pass_width;
+        map_rows <= pass_rows;
       end
     end
   end
