@@ -96,9 +96,11 @@ Second review
      - The register file was held until the core's first load, which waited for a frame
        start, so configuration written before video was lost.
      - serious
-     - The core loads at once when it is idle or has taken no frame start since its
-       reset. Writes during a hold are rejected, acknowledged and reported in ``STATUS``.
-     - ``update``, ``ring``
+     - The core loads at once when it is idle, has taken no frame start since its reset,
+       or has not loaded since its core reset, so the first load after a core reset comes
+       once both domains are out of reset. Writes during a hold are rejected,
+       acknowledged and reported in ``STATUS``.
+     - ``update``, ``ring``, ``reset_late_ring``
    * - S2
      - An update taken while the root gate was closed acknowledged the load, but the table
        shadows behind the gate kept their old values.
@@ -111,8 +113,9 @@ Second review
        captured it.
      - serious
      - The register file and toggle clear synchronously two ring clocks after the reset
-       is seen, while the core sees the reset at once and starts no load.
-     - ``reset_min``
+       is seen. The core sees the reset through a synchronizer within three core clocks
+       and starts no load after that, and a load that it starts before reads still data.
+     - ``reset_min``, ``reset_cross``
    * - S4
      - The vector stream had no field marker, so a field taken early or cut by a reset
        landed in the wrong regions.

@@ -126,9 +126,12 @@ or shorter than programmed therefore shifts the pixels that follow it into other
 positions. It does not stop the block.
 
 Valid clocks after the last pixel of the frame and before the next frame start are
-dropped. They give no front output and are counted in the geometry error count. A frame
-start that arrives before the current frame is complete ends that frame at once. Its map
-is not used, it is counted as a geometry error, and the new frame is a safe frame.
+dropped. They give no front output and are counted in the geometry error count. Valid
+clocks before the first frame start after a core reset or after idle are dropped too, but
+not counted. A frame start that arrives before the current frame is complete ends that
+frame at once. Its map is not used, it is counted as a geometry error, and the new frame
+is a safe frame. A frame that the idle period or a display-off load ends is not counted,
+and the frame after it is a safe frame as well.
 
 Every valid input clock gives exactly one front output clock, ``LATENCY`` = 20 clocks
 later, with the same lane order. ``front_frame_start`` comes with the front output of the
@@ -149,17 +152,22 @@ The stream carries one field of 510 vectors a frame, one for each region of 4x4 
 region raster order (30 regions a row, 17 rows). Each field begins with the marker word
 ``16'h8000``, which returns the write address to 0. The next 510 words are written to
 addresses 0 to 509. Words after the 510th and before the next marker are taken and
-dropped, and so are words taken before the first marker after a core reset. A marker in
-the middle of a field starts a new field.
+dropped, and so are words taken before the first marker after a core reset or idle. A
+marker in the middle of a field starts a new field.
 
 A field is used by the first temporal filter pass that starts after all its 510 vectors
 have been written, and only if the vector enable bit is set. That pass consumes the field
-even when the bit is clear. Every other pass uses zero vectors. Idle discards the field.
+even when the bit is clear. A complete field that is followed by the next field's marker
+before that pass is not used, and the pass uses zero vectors. Every other pass uses zero
+vectors. Idle discards the field.
 
-``mv_ready`` is low while the core domain is in reset, from the last pixel of a pooled
-frame until its temporal filter pass ends, and while the block is idle. It is high
-otherwise. The vectors of the next frame therefore never reach the memory before the
-pass of the previous frame has read its field, even when the next frame starts at once.
+``mv_ready`` is low while the core domain is in reset, from the second clock after the
+clock that carries the last pixel of a pooled frame until its temporal filter pass ends,
+and while the block is idle. It is high otherwise. A word taken in the clock after the
+last pixel still belongs to the field of that frame's pass. A source that starts each
+field after the previous frame's last pixel therefore never reaches the memory before
+the pass of the previous frame has read its field, even when the next frame starts at
+once.
 
 Configuration ring
 ------------------
@@ -232,7 +240,8 @@ Multi-byte fields are little-endian. Bits that are not listed read 0 and ignore 
      - ``CONTROL``
      - RW
      - 0x01
-     - Bit 0 enable, bit 1 vector enable, bit 2 display off.
+     - Bit 0 enable, bit 1 vector enable, bit 2 display off. With the enable bit clear
+       the back level is at full scale, and pooling and the passes run as usual.
    * - 0x0001
      - ``UPDATE``
      - RW
@@ -258,7 +267,7 @@ Multi-byte fields are little-endian. Bits that are not listed read 0 and ignore 
      - ``GEOMETRY_ERRORS``
      - R
      - 0x00
-     - Frames cut short or followed by surplus valid clocks, modulo 256.
+     - Frames cut short by a frame start or followed by surplus valid clocks, modulo 256.
    * - 0x0010
      - ``WIDTH``
      - RW
@@ -334,8 +343,10 @@ Writing ``UPDATE`` bit 0 flips the update request toggle and holds the register 
 from that write until the core's acknowledge returns. The core sees the request through a
 two-flop synchronizer and loads every shadow copy in one core clock:
 
-- at once, if the block is idle or has taken no frame start since its reset,
-- otherwise at the next input frame start, before that frame's first pixel is processed.
+- at once, if the block is idle, has taken no frame start since its reset, or has not
+  loaded since its core reset,
+- otherwise at the next input frame start, before that frame's first pixel is processed,
+  or when the block becomes idle, whichever comes first.
 
 The core then returns the request's level as its acknowledge. Control bits, geometry,
 tables, filter and blur settings therefore change only between frames. A write of
@@ -345,8 +356,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its
-own domain. Each reset is also carried into the other domain, asserted at once and
-released through a synchronizer there.
+own domain. Each reset is also carried into the other domain through a two-flop
+synchronizer of that domain's clock, on assertion as well as release, so the other domain
+sees it two or three of its clocks later.
 
 .. list-table::
    :header-rows: 1
@@ -362,19 +374,23 @@ released through a synchronizer there.
        ``front_valid``, ``back_valid`` and ``mv_ready`` are low. The ring node goes on
        passing bytes, and holds the register file from the time it sees the reset until
        the core's first load is acknowledged. After the release the core loads every
-       shadow from the register file at once, since no frame start has been taken. The
-       first frame is a safe frame.
+       shadow from the register file at once. A frame start in the first core clock after
+       ``core_rst_n`` rises is dropped and one in the second is taken, and vector words
+       are taken from the third. The first frame is a safe frame.
    * - ``ring_rst_n`` alone
      - 160 ns
      - Clears the ring node. Its outputs are 0 while in reset. The register file and the
        update toggle are cleared synchronously, two ring clocks after the reset is seen
-       in the ring domain, so the core, which sees the reset at once, starts no load on
-       changing data. The core keeps running with its shadows. No load starts while the
-       ring domain is in reset. After the release has crossed, the core takes the
-       toggle's level as its reference without loading.
+       in the ring domain. The core sees the reset within three core clocks and starts no
+       load after that, so a load never reads changing data. The core keeps running with
+       its shadows. After the release has crossed, the core takes the toggle's level as
+       its reference without loading. A packet whose header comes in the first ring
+       clock after ``ring_rst_n`` rises is not served, and one in the second is.
    * - both together
      - 160 ns
-     - Both domains clear. The shadows and the register file hold reset values.
+     - Both domains clear. The shadows and the register file hold reset values. The
+       core's first load comes once both domains are out of reset, in whichever order
+       they are released, and ends the hold.
 
 The minimum length is at least four ring clocks with both clocks running. In shift mode
 every internal reset is held inactive.
@@ -393,8 +409,8 @@ Shared resources
        never sees a write. A write in that time is rejected, acknowledged and reported in
        ``STATUS``.
    * - Vector stream and filter pass, on the vector memory
-     - ``mv_ready`` is low from the frame's last pixel to the end of the filter pass.
-       The stream waits.
+     - ``mv_ready`` is low from the second clock after the frame's last pixel to the end
+       of the filter pass. The stream waits.
    * - Status read during an update
      - The read returns the status last synchronized. The order is free.
    * - Pooling and the filter, on a map bank

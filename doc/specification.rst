@@ -151,7 +151,9 @@ A scene cut is declared at the end of frame N when::
 
 where ``S[N-1]`` is the sum of the previous pooled frame. A scene cut is also forced when
 the previous filtered map is not valid: after a core reset, after idle, and when the
-previous pooled frame had no passes.
+previous pooled frame had no passes. It is forced as well when the passes' ``W`` or
+``HB`` differ from those of the map that they read, since the new blocks would fetch
+entries that no pass wrote.
 
 Temporal filter
 ---------------
@@ -285,13 +287,16 @@ These frames are safe frames:
 - the first frame after a core reset,
 - the first frame after idle,
 - a frame that starts before the map passes and the fill of row 0 have ended (an
-  overrun), or after a frame that was cut short.
+  overrun), or after a frame that was cut short, an overrun frame included,
+- a frame that starts after a frame ended by the idle period or by a display-off load.
 
 A safe frame pools normally, except an overrun frame, which does no pooling and has no
 passes after it. After an overrun the passes already running finish during the overrun
-frame, and the next frame is a normal frame that uses them. A frame that is cut short
-has pooled into its bank but gets no passes, so the next frame is safe and pools into the
-same bank.
+frame, and the next frame is a normal frame that uses them, unless the overrun frame was
+cut short. A frame that is cut short has pooled into its bank but gets no passes, so the
+next frame is safe and pools into the same bank. The line-buffer readers restart only at
+a line end, and every frame that ends elsewhere is followed by a safe frame, so a frame
+that uses the map always starts with the readers at back row 0.
 
 The two map banks swap roles only after a frame's passes have run. The previous filtered
 map is therefore always the last one that the passes wrote, which may be older than one
@@ -308,16 +313,21 @@ frame start that comes while the passes still run is an overrun.
 Idle
 ----
 
-The block is idle when no valid input has been seen for one frame period, or when the
+The block goes idle when no valid input has been seen for one frame period, or when the
 display-off shadow is set. The frame period is the number of clocks from the start of the
 last complete frame to the next frame start, or 2**22 clocks before such a frame has been
-seen since the core reset or the last idle. A frame cut short is not measured. While
+seen since the core reset or the last idle. A frame cut short is not measured. The period
+ends in the first clock in which it has passed with no valid input in that clock or the
+one before. From there the block takes no pixels except a frame start, ends a frame in
+progress, and lets the lane pipelines drain and the passes end. Idle is declared 16 clocks
+after the first clock in which both have finished. From that clock ``STATUS`` bit 0 is set
+(once it has crossed to the ring), ``mv_ready`` is low and the next frame is a safe frame,
+and the datapath's root clock gate closes one clock later with every SRAM deselected. A
+frame start in any clock before idle is declared is taken as usual, since valid input ends
+the drain. Idle discards the vector field in progress and any field not yet used. While
 display off is set no frame is taken, including the frame start at which an update loads
-it. Idle discards the vector field in progress and any
-field not yet used. On entry the block stops taking pixels, lets the lane pipelines drain and
-the passes end, deselects every SRAM and closes the datapath's root clock gate. The idle
-controller, the input valid sampler, the update handshake with the control shadows and
-the ring node keep running.
+it. The idle controller, the input valid sampler, the update handshake with the control
+shadows and the ring node keep running.
 
 The gate opens when valid input returns with display off clear, or when display off is
 cleared by an update. Processing resumes at the next input frame start, which is a safe
@@ -411,7 +421,7 @@ Crossings
      - Gray code through two-flop synchronizers
    * - each reset
      - the other domain
-     - reset synchronizer
+     - two-flop synchronizer on assertion and release
 
 Structure
 ---------
@@ -467,8 +477,9 @@ structure are in ``lde_pkg``. SRAMs, clock gates and synchronizers stand behind 
      - Wrapper of the kit's single-port SRAMs, chosen by size.
    * - ``lde_clock_gate``
      - Wrapper of the kit's clock gate with test enable.
-   * - ``lde_sync``, ``lde_reset_sync``
-     - Two-flop synchronizer and reset synchronizer wrappers.
+   * - ``lde_sync``, ``lde_reset_sync``, ``lde_reset_carry``
+     - Two-flop synchronizer, reset synchronizer, and the synchronizer that carries each
+       reset into the other domain.
 
 Pipeline timing is counted in core clocks from the clock in which a pixel is on
 ``rx_pixel``. The input register holds it in clock 1, and the output register drives the
@@ -485,10 +496,10 @@ so the frame's first pixel is decoded with the new tables. Each gamma stage keep
 copy of its table, loaded when the frame's first pixel reaches it, so pixels of the
 previous frame that are still in the lanes keep the previous frame's gamma tables even
 when the next frame starts right behind them. The passes take their settings when pooling
-of the frame completes, 13 clocks after its last valid input clock, and the vertical
-interpolator uses the settings in force. An update loaded at a frame start 12 clocks or
-fewer after the previous frame's last valid input clock therefore reaches that frame's
-passes, and one loaded 13 clocks or more after it does not.
+of the frame completes, 14 clocks after the clock that carries its last valid pixel on
+``rx_pixel``, and the vertical interpolator uses the settings in force. An update loaded
+at a frame start 13 clocks or fewer after that clock therefore reaches that frame's
+passes, and one loaded 14 clocks or more after it does not.
 ``WIDTH``, ``HEIGHT`` and ``MIN_LEVEL`` are therefore meant to change only while the
 display is off, the block is idle, or the enable bit is clear. A change while video is
 shown gives one frame whose back levels mix the settings of two frames, and the reference

@@ -190,9 +190,10 @@ DEFs are release 1.2's. The integration notes in `doc/` give the power of each r
 - The ECO patch's proofs cover the nets it takes from the base and the ends it reaches;
   the 46 readback cells of `eco/readback.tcl` are proved only by the sign-off's equiv
   check and the own equivalence check.
-- The reference model holds the pass latch at 13 clocks after a frame's last valid input,
-  as measured on the RTL; the `overrun` case tests loads 12 and 13 clocks after a frame,
-  with stalls off, and a load in the middle of the ECO's filter pass is not exercised.
+- The reference model holds the pass latch at 14 clocks after the clock that carries a
+  frame's last valid pixel, as measured on the RTL; the `overrun` case tests loads 13 and
+  14 clocks after that clock, with stalls off, and a load in the middle of the ECO's
+  filter pass is not exercised.
 - The sign-off's `rtl` check leaves part of each revision's compare points to 20,000
   random cycles (1,527 of 48,449 of the base and 1,530 of 48,560 of the fast attack, run 044); the own equivalence check proves the whole netlist of each.
 - The spare pools hold no XOR2, XNOR2 or MUX2, since the fast-attack change synthesized
