@@ -92,6 +92,12 @@ module lde_regfile
   assign held = pending | ~loaded_seen;
   assign store = access_write & ~held;
 
+  // a core reset reaches the hold only through its synchronizer, so the hold and the write enables move only at a
+  // ring edge; sampled at both edges, a change inside the second half of a clock fails
+  hold_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(held));
+  store_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(store));
+  reject_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(access_write & held));
+
   // address fields
   assign page = access_address[15:8];
   assign offset = access_address[7:0];

@@ -40,6 +40,11 @@ module lde_update (
 
   assign requested = ring_ready & ((request_seen != acknowledge) | ~loaded);
 
+  // a ring reset reaches the load only through its synchronizer, so the load's term from the ring moves only at a
+  // core edge; sampled at both edges, a change inside the second half of a clock fails
+  ready_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(ring_ready));
+  request_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(requested));
+
   // the load for a frame start is taken from the port in the clock before the input register, because the lanes read the tables with the first pixel
   // the first load after a core reset waits for no frame start
   assign frame_start_next = rx_valid & rx_frame_start & accepting_next;
