@@ -373,9 +373,7 @@ class LdeModel:
         s = self.pass_settings
         geometry = (s.width, s.block_rows)
         threshold = s.cut_threshold * 32 * s.width * s.height
-        forced = not self.map_valid
-        if self.map_valid and self.map_geometry != geometry:
-            raise ModelError('geometry changed while the previous map is in use')
+        forced = not self.map_valid or self.map_geometry != geometry
         scene_cut = forced or abs(frame_sum - self.previous_sum) > threshold
         used, dy, dx = self.take_field(s.vector_enable)
         level, hold = self.temporal_filter(pooled, scene_cut, dy, dx)
@@ -447,8 +445,6 @@ class LdeModel:
         cut_short = len(active) < total
         overrun = kind == 1
         safe = self.next_safe or overrun
-        if overrun and cut_short:
-            raise ModelError('an overrun frame that is cut short is not modelled')
 
         lin = s.decode[active]
         front_level, back_level = self.levels(safe)
@@ -484,7 +480,7 @@ class LdeModel:
             self.geometry_errors += 1
         if overrun:
             self.overrun_count += 1
-            self.next_safe = False
+            self.next_safe = cut_short
         elif cut_short:
             self.map_valid = False
             self.next_safe = True
