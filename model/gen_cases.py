@@ -294,6 +294,117 @@ def case_geometry():
     return lanes, frames
 
 
+def plain_image(width, height, code):
+    return np.full((height, 32 * width, 3), code, dtype=np.int64)
+
+
+def pass_bound(width, height):
+    return 3 * width * ((height + 31) // 32) + 400
+
+
+CUT_WIDTH, CUT_HEIGHT = 2, 64
+CUT_BLANK = 417
+CUT_LENGTHS = [1, 30, 500, 1023]
+
+
+def case_cut_overrun():
+    lanes = 4
+    frames = []
+    for cut in CUT_LENGTHS:
+        writes = geometry_writes(CUT_WIDTH, CUT_HEIGHT) + UPDATE if not frames else []
+        frames.append(frame_spec(plain_image(CUT_WIDTH, CUT_HEIGHT, 600), lanes,
+                                 gap=64 if not frames else CUT_BLANK, writes=writes))
+        frames.append(frame_spec(plain_image(CUT_WIDTH, CUT_HEIGHT, 200), lanes, gap=CUT_BLANK))
+        frames.append(frame_spec(plain_image(CUT_WIDTH, CUT_HEIGHT, 900), lanes, kind=1,
+                                 gap=OVERRUN_GAP, cut=cut))
+        frames.append(frame_spec(plain_image(CUT_WIDTH, CUT_HEIGHT, 300), lanes, gap=CUT_BLANK))
+    frames.append(frame_spec(plain_image(CUT_WIDTH, CUT_HEIGHT, 600), lanes, gap=CUT_BLANK))
+    cut_overrun_check(frames)
+    return lanes, frames
+
+
+def cut_overrun_check(frames):
+    # the frame after each cut-short overrun is safe, and the one after it shows a map that the
+    # passes of that safe frame filtered from the map of the frame before the overrun
+    model, _, _ = lde.run_case(4, frames)
+    if CUT_BLANK < pass_bound(CUT_WIDTH, CUT_HEIGHT):
+        raise lde.ModelError('cut overrun: the blank is shorter than the pass bound')
+    for number, entry in enumerate(model.log):
+        if not entry['overrun']:
+            continue
+        before, shown, after = model.log[number - 1], model.log[number + 1], model.log[number + 2]
+        if not entry['cut_short'] or not before['scene_cut'] or not shown['safe'] or shown['scene_cut']:
+            raise lde.ModelError(f'cut overrun: frames {number - 1} to {number + 1} do not give the intended kinds')
+        levels = set(after['front_level'].ravel().tolist())
+        if len(levels) != 1 or levels & {int(before['filtered'].max()), int(shown['pooled'].max())}:
+            raise lde.ModelError(f'cut overrun: frame {number + 2} does not tell a filtered map from either input')
+    uncut = [dict(spec, cut=0, clocks=to_clocks(plain_image(CUT_WIDTH, CUT_HEIGHT, 900), 4))
+             if spec['kind'] == 1 else spec for spec in frames]
+    _, fronts, _ = lde.run_case(4, frames)
+    _, uncut_fronts, _ = lde.run_case(4, uncut)
+    if fronts[-2048:] == uncut_fronts[-2048:]:
+        raise lde.ModelError('cut overrun: the last two frames are the same after a whole overrun frame')
+
+
+def dark_image(width, height, rng, varied=False):
+    top = np.full((height, 32 * width, 1), 60)
+    if varied:
+        block_row = (np.arange(height) // 32)[:, None]
+        block_column = (np.arange(32 * width) // 32)[None, :]
+        top = (30 + 30 * ((3 * block_column + block_row) % 4))[:, :, None]
+    return (rng.random((height, 32 * width, 3)) * (top + 1)).astype(np.int64)
+
+
+def case_geometry_change():
+    lanes = 4
+    rng = np.random.default_rng(1201)
+    disable = [(lde.CONTROL, 0x00)] + UPDATE
+    enable = [(lde.CONTROL, 0x01)] + UPDATE
+
+    # bright frames first, so that the map words that the later widths leave unwritten hold high levels
+    steps = [(6, 96, 0, geometry_writes(6, 96) + UPDATE), (6, 96, 0, []), (6, 96, 0, []),
+             (2, 64, 0, geometry_writes(2, 64) + disable), (2, 64, 0, enable), (2, 64, 0, []), (2, 64, 0, []),
+             (2, 64, 0, []),
+             (6, 64, 0, [(lde.WIDTH, 6)] + disable), (6, 64, 0, enable), (6, 64, 0, []), (6, 64, 0, []),
+             (6, 96, 0, word_writes(lde.HEIGHT, 96) + word_writes(lde.MIN_LEVEL, 1) + disable),
+             (6, 96, 0, enable), (6, 96, 0, []), (6, 96, 0, []),
+             (6, 80, 0, word_writes(lde.HEIGHT, 80) + disable), (6, 80, 0, enable), (6, 80, 0, []),
+             (4, 128, 2, geometry_writes(4, 128) + UPDATE), (4, 128, 0, []), (4, 128, 0, [])]
+    frames = []
+    for number, (width, height, kind, writes) in enumerate(steps):
+        if number == 0:
+            gap = 64
+        else:
+            previous_width, previous_height = steps[number - 1][:2]
+            gap = pass_bound(previous_width, previous_height)
+            if kind == 2:
+                gap = 2 * (previous_height * 32 * previous_width // lanes + gap)
+        if number < 3:
+            image = rng.integers(700, 1001, (height, 32 * width, 3))
+        else:
+            image = dark_image(width, height, rng, varied=number >= 12)
+        frames.append(frame_spec(image, lanes, kind=kind, gap=gap, writes=writes))
+    geometry_change_check(frames)
+    return lanes, frames
+
+
+def geometry_change_check(frames):
+    # only the forced cut tells the passes after a change of W or HB from the frame sum rule, and a
+    # height that keeps HB forces none
+    model, _, _ = lde.run_case(4, frames)
+    changes = {8: True, 12: True, 16: False}
+    for number, forced in changes.items():
+        entry = model.log[number]
+        previous = model.log[number - 1]
+        width = len(entry['pooled'][0])
+        height = len(frames[number]['clocks']) * 4 // (32 * width)
+        by_sum = abs(entry['sum'] - previous['sum']) > RESET_THRESHOLD * 32 * width * height
+        if by_sum or entry['forced_cut'] != forced or entry['enable'] or not model.log[number + 1]['enable']:
+            raise lde.ModelError(f'geometry change: frame {number} does not give the intended cut')
+    if not model.log[3]['forced_cut'] or not model.log[19]['safe'] or not model.log[19]['forced_cut']:
+        raise lde.ModelError('geometry change: frame 3 or the frame after idle has no forced cut')
+
+
 def levels_image(width, height, pattern):
     image = np.zeros((height, 32 * width, 3), dtype=np.int64)
     x = np.arange(32 * width)
@@ -433,6 +544,8 @@ CASES = {
     'mv_edges': case_mv_edges,
     'overrun': case_overrun,
     'geometry': case_geometry,
+    'cut_overrun': case_cut_overrun,
+    'geometry_change': case_geometry_change,
     'levels': case_levels,
     'update': case_update,
     'lanes2': case_lanes2,
@@ -555,6 +668,19 @@ followed, and its front and back word counts.
      - An odd height that the block rounds down, a minimum level of 0, surplus clocks
        after frame 1, frame 2 cut short after 1000 clocks, and the enable bit clear in
        frame 1.
+   * - ``cut_overrun``
+     - Four times over, a frame of code 600, a scene cut to code 200 after 417 blank clocks,
+       an overrun frame of code 900 that starts three clocks after it and is cut short after
+       1, 30, 500 and 1023 clocks in turn, and a frame of code 300 that starts 417 clocks
+       later and is safe. The frame after it shows the map that the safe frame's passes
+       filtered from the map of code 200.
+   * - ``geometry_change``
+     - Bright frames at a width of 6 and a height of 96, then dark frames at a width of 2
+       and a height of 64, a width of 6, a height of 96 with a minimum level of 1 and a
+       height of 80, each loaded with the enable bit clear and followed by frames with it
+       set, and after idle a width of 4 and a height of 128. Each change of the width or
+       of the block rows forces a scene cut, and the height of 80, which keeps three block
+       rows, forces none.
    * - ``levels``
      - A minimum level of 64 with dark, black, white and dark-ramp fields.
    * - ``update``
@@ -573,6 +699,12 @@ For ``overrun`` the generator also checks that frame 5 takes no scene cut with i
 settings, takes one with either value that frame 6 loads, and that such a cut would change
 the output of frame 7. It checks too that frame 8 takes a scene cut only with the height
 that frame 9 loads, and that frame 10 shows it.
+
+For ``cut_overrun`` the generator also checks that each frame after an overrun is safe
+and takes no scene cut, that the frame after it shows a level equal to neither its own
+pooled level nor the map from before the overrun, and that the last two frames change when
+the overrun frames are sent whole. For ``geometry_change`` it checks that the frame sum
+alone would give no scene cut at the three changes made with the enable bit clear.
 
 The expected outputs assume that a display-off cycle writes ``CONTROL`` as last written
 with bit 2 set, then as last written, each followed by ``UPDATE``, and that every vector
