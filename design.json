@@ -51,8 +51,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=idle",
       "+test=mv_edges",
-      "+test=overrun",
-      "+test=geometry",
+      "+test=overrun,cut_overrun",
+      "+test=geometry,geometry_change",
       "+test=levels",
       "+test=update",
       "+test=map_rows",

@@ -394,6 +394,112 @@ module lde_bench #(
     table_open = 1'b0;
   endtask
 
+  // safe frame after a frame that ended early
+
+  // A frame ended early if it gave fewer front clocks than the smallest geometry written since
+  // power-on. With tables written since, a safe frame is only known to give one back code and one
+  // front code for each input code.
+  int least_width = 120;
+  int least_height = 2160;
+  bit height_low_written [256];
+  bit height_high_written [16];
+  bit tables_written = 0;
+  int early_outputs = 0;
+  int early_previous = 0;
+  bit early_after = 0;
+  int early_misses = 0;
+  int early_frames = 0;
+  bit early_back_seen = 0;
+  logic [9:0] early_back = '0;
+  int early_code [1024];
+
+  task automatic least_reset();
+    least_width = 120;
+    least_height = 2160;
+    foreach (height_low_written[i])
+      height_low_written[i] = 1'b0;
+    foreach (height_high_written[i])
+      height_high_written[i] = 1'b0;
+    height_low_written[8'(2160)] = 1'b1;
+    height_high_written[4'(2160 >> 8)] = 1'b1;
+    tables_written = 1'b0;
+  endtask
+
+  task automatic least_write(input logic [15:0] address, input logic [7:0] data);
+    if (address == WIDTH && width_used(data) < least_width)
+      least_width = width_used(data);
+    if (address == HEIGHT || address == 16'h0012) begin
+      if (address == HEIGHT)
+        height_low_written[data] = 1'b1;
+      else
+        height_high_written[data[3:0]] = 1'b1;
+      for (int low = 0; low < 256; low++)
+        for (int high = 0; high < 16; high++)
+          if (height_low_written[low] && height_high_written[high] && height_used(8'(low), 8'(high)) < least_height)
+            least_height = height_used(8'(low), 8'(high));
+    end
+    if (address >= DECODE_KNOT && address < REGISTER_END && reg_mask(address) != 0
+        && (data & reg_mask(address)) != reg_reset(address))
+      tables_written = 1'b1;
+  endtask
+
+  task automatic early_miss(input int slot_in, input string what);
+    early_misses++;
+    if (early_misses <= 3)
+      fail($sformatf("%s in front clock %0d of a frame after one that ended after %0d front clocks, fewer than the %0d of the smallest geometry written: front %h back %h for input %h, a safe frame gives front %h back %h",
+                     what, early_outputs - 1, early_previous, 32 * least_width * least_height / LANES,
+                     front_pixel, back_pixel, input_pixels[slot_in], table_front(0, input_pixels[slot_in]),
+                     back_full[0]));
+  endtask
+
+  task automatic check_after_early_end(input bit in_reset, input int slot_in);
+    logic [9:0] code;
+    logic [9:0] shown;
+    if (in_reset) begin
+      early_outputs = 0;
+      early_after = 1'b0;
+      return;
+    end
+    if (!front_valid)
+      return;
+    if (front_frame_start) begin
+      early_after = early_outputs > 0 && early_outputs < 32 * least_width * least_height / LANES;
+      early_previous = early_outputs;
+      early_outputs = 0;
+      early_misses = 0;
+      early_back_seen = 1'b0;
+      if (early_after) begin
+        early_frames++;
+        foreach (early_code[i])
+          early_code[i] = -1;
+      end
+    end
+    early_outputs++;
+    if (!early_after)
+      return;
+
+    if (!tables_written) begin
+      if (front_pixel != table_front(0, input_pixels[slot_in]) || (back_valid && back_pixel != back_full[0]))
+        early_miss(slot_in, "not a safe frame");
+      return;
+    end
+    for (int channel = 0; channel < 3 * LANES; channel++) begin
+      code = input_pixels[slot_in][10*channel +: 10];
+      shown = front_pixel[10*channel +: 10];
+      if (early_code[code] < 0)
+        early_code[code] = int'(shown);
+      else if (early_code[code] != int'(shown))
+        early_miss(slot_in, $sformatf("input code %0d gives front codes %0d and %0d", code, early_code[code], shown));
+    end
+    if (back_valid) begin
+      if (!early_back_seen)
+        early_back = back_pixel;
+      else if (back_pixel != early_back)
+        early_miss(slot_in, $sformatf("back codes %0d and %0d", early_back, back_pixel));
+      early_back_seen = 1'b1;
+    end
+  endtask
+
   task automatic check_outputs(input int slot_now, input int slot_in);
     bit in_reset;
     logic [1:0] source;
@@ -519,8 +625,10 @@ module lde_bench #(
     slot_in = int'((core_cycle + 64 - (LATENCY - 1)) % 64);
     input_control[slot_now] = {rx_valid, rx_frame_start};
     input_pixels[slot_now] = rx_pixel;
-    if (monitor_armed)
+    if (monitor_armed) begin
       check_outputs(slot_now, slot_in);
+      check_after_early_end(!core_rst_n || core_reset_hit, slot_in);
+    end
     core_reset_hit = 1'b0;
   end
 
@@ -885,6 +993,8 @@ module lde_bench #(
     logic [8:0] symbols [4];
     tag = packet_next;
     packet_next = (packet_next + 1) % PACKET_SLOTS;
+    if (head[7] && !head[6] && head[5:0] == 6'd1 && length == 4)
+      least_write(address, data);
     packet_done[tag] = 1'b0;
     packet_last[tag] = length - 1;
     for (int i = 0; i < 4; i++)
@@ -1137,6 +1247,7 @@ module lde_bench #(
     random_phase();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    least_reset();
     #(1.0);
     monitor_armed = 1'b1;
     ring_armed = 1'b1;
@@ -2199,6 +2310,21 @@ module lde_bench #(
     out_mode = OUT_FREE;
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows",
+      "cut_overrun", "geometry_change":
+        test_case(name, name != "workload" && name != "overrun" && name != "cut_overrun",
+                  name == "mv_edges" || name == "overrun" || name == "update",
+                  name == "workload");
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_min": test_reset_min();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run
 
   initial begin
@@ -2218,17 +2344,19 @@ module lde_bench #(
     void'($urandom(seed));
     build_tables();
     reg_model_reset();
-    case (test_name)
-      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
-        test_case(test_name, test_name != "workload" && test_name != "overrun",
-                  test_name == "mv_edges" || test_name == "overrun" || test_name == "update",
-                  test_name == "workload");
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_min": test_reset_min();
-      "ring": test_ring();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // tests separated by commas run one after the other, each from its own power-on reset
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    $display("%0d frames after frames that ended early were held to the safe-frame check", early_frames);
     core_wait(8);
     finish_run();
   end
