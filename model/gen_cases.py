@@ -657,23 +657,24 @@ followed, and its front and back word counts.
        marker, a restarted field, extra words, a field without marker, a short field and
        vector enable off.
    * - ``overrun``
-     - Frame 2 starts three clocks after frame 1 ends. Frame 3 shows the map of frame 1.
-       Frame 6 starts 13 clocks after frame 5 ends, just after the passes have latched
-       their settings, and its update loads a height of 2 and a cut threshold of 1. Frame
-       7 restores both and shows the map of frame 5, which has a scene cut only if the
-       passes took the newly loaded values. Frame 9 starts 12 clocks after frame 8 ends,
-       so its height of 34 loads one clock ahead of the latch, and frame 10 shows the map
-       of frame 8, which has a scene cut only with that height.
+     - Frame 2 starts after three idle clocks behind frame 1. Frame 3 shows the map of
+       frame 1. Frame 6 starts 14 clocks after the clock of frame 5's last valid pixel
+       (13 idle clocks), just after the passes have latched their settings, and its update
+       loads a height of 2 and a cut threshold of 1. Frame 7 restores both and shows the
+       map of frame 5, which has a scene cut only if the passes took the newly loaded
+       values. Frame 9 starts 13 clocks after the clock of frame 8's last valid pixel, so
+       its height of 34 loads one clock ahead of the latch, and frame 10 shows the map of
+       frame 8, which has a scene cut only with that height.
    * - ``geometry``
      - An odd height that the block rounds down, a minimum level of 0, surplus clocks
        after frame 1, frame 2 cut short after 1000 clocks, and the enable bit clear in
        frame 1.
    * - ``cut_overrun``
-     - Four times over, a frame of code 600, a scene cut to code 200 after 417 blank clocks,
-       an overrun frame of code 900 that starts three clocks after it and is cut short after
-       1, 30, 500 and 1023 clocks in turn, and a frame of code 300 that starts 417 clocks
-       later and is safe. The frame after it shows the map that the safe frame's passes
-       filtered from the map of code 200.
+     - Four times over, a frame of code 600, a scene cut to code 200 after 417 idle clocks,
+       an overrun frame of code 900 that starts after three idle clocks and is cut short
+       after 1, 30, 500 and 1023 clocks in turn, and a frame of code 300 that starts after
+       417 idle clocks and is safe. The frame after it shows the map that the safe frame's
+       passes filtered from the map of code 200.
    * - ``geometry_change``
      - Bright frames at a width of 6 and a height of 96, then dark frames at a width of 2
        and a height of 64, a width of 6, a height of 96 with a minimum level of 1 and a
