@@ -108,6 +108,7 @@ class Prover:
         labels = state['labels']
         drivers = state['drivers']
         stack = [net]
+        expanding = set()
         while stack:
             current = stack[-1]
             if current in variables:
@@ -138,6 +139,11 @@ class Prover:
             inputs = [input_pin for input_pin in self.cells[master]['inputs'] if input_pin in pins]
             missing = [pins[input_pin] for input_pin in inputs if pins[input_pin] not in variables]
             if missing:
+                # a net that its own cone needs is a combinational loop, which would grow the stack for ever
+                looped = [other for other in missing if other in expanding]
+                if looped:
+                    raise ValueError('combinational loop in the cone of %s: %s needs %s' % (net, current, looped[0]))
+                expanding.add(current)
                 stack.extend(missing)
                 continue
             for output_pin, function in self.cells[master]['outputs'].items():
