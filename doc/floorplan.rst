@@ -238,10 +238,10 @@ which a change used more than two thirds.
    * - ``u_map.u_filter``
      - the root gate's output, which clocks the filter pipeline
      - ``u_map.u_filter.f9_pooled``, the select's inputs
-     - 2 flops, 42 INV, 32 NAND2, 12 NOR2, 4 AOI21, 40 AOI22, 32 OAI21, 17 BUF2, 4 delay,
-       4 diodes: 189
+     - 2 flops, 42 INV, 32 NAND2, 12 NOR2, 6 AOI21, 40 AOI22, 32 OAI21, 17 BUF2, 4 delay,
+       4 diodes: 191
 
-The 602 spares take 164 tie cells (``sg13g2_tielo``), at most eight loads each, each in the
+The 604 spares take 164 tie cells (``sg13g2_tielo``), at most eight loads each, each in the
 group of spares beside one anchor. The spare flops are ``sg13g2_sdfrbpq_1``, the scan flop
 that the design's registers use. Each is clocked from a named net before the tree is built:
 the clock port, or the output of the RTL's clock gate, whose enable covers every load of
@@ -265,7 +265,8 @@ own tree), since the mapping takes the nearest spare of a type and a region's ce
 on the pool beside them. On base 1.2 the pass registers' pool took 15, 17 and 20 AOI22 as
 it grew, with the filter's pool beside it taking the rest of the 34 that every build
 used, so it holds 1.5 times the 25 that the two took together; the shadow gate's pool took
-11 to 14 inverters and holds 24. Synthesis used no XOR2, XNOR2 or MUX2, so the pool keeps
+11 to 14 inverters and holds 24. The first metal-only build on base 1.3 took 3 of the
+filter pool's 4 AOI21 (run 047), so that pool holds 6. Synthesis used no XOR2, XNOR2 or MUX2, so the pool keeps
 none. Neither the placement ECO's layout nor the metal-only builds needed a delay cell or
 an antenna diode, and hold at the fast corner after the change is +0.091 ns in both
 modes (run 042); each pool keeps four of each for repair by metal.

@@ -38,7 +38,7 @@ namespace eval spares {
       sg13g2_sdfrbpq_1 18 sg13g2_inv_1 36 sg13g2_a22oi_1 38 sg13g2_buf_2 6 sg13g2_dlygate4sd3_1 4
       sg13g2_antennanp 4}}
     {u_map.u_filter {u_map.u_filter.f9_attack} u_root_gate {{u_map.u_filter.f9_pooled\[*\]}} {
-      sg13g2_sdfrbpq_1 2 sg13g2_inv_1 42 sg13g2_nand2_1 32 sg13g2_nor2_1 12 sg13g2_a21oi_1 4 sg13g2_a22oi_1 40
+      sg13g2_sdfrbpq_1 2 sg13g2_inv_1 42 sg13g2_nand2_1 32 sg13g2_nor2_1 12 sg13g2_a21oi_1 6 sg13g2_a22oi_1 40
       sg13g2_o21ai_1 32 sg13g2_buf_2 17 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4}}
   }
 }
