@@ -46,7 +46,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core,reset_late_ring",
       "+test=reset_ring",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=idle",

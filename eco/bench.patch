@@ -251,7 +251,7 @@
      mv_enable = 1'b0;
      if (counters) begin
        overruns = 0;
-@@ -2035,10 +2149,16 @@
+@@ -2049,10 +2163,16 @@
        data = 8'($urandom);
        dut_write({4'h0, 4'($urandom_range(2, 15)), 8'($urandom)}, data);
      end
@@ -272,58 +272,19 @@
      dut_write(FRAME_COUNT, 8'h33);
      dut_write(OVERRUN_COUNT, 8'h44);
      dut_write(GEOMETRY_ERRORS, 8'h55);
-@@ -2199,6 +2319,21 @@
-     out_mode = OUT_FREE;
-   endtask
+@@ -2346,9 +2466,10 @@
  
-+  task automatic run_test(input string name);
-+    case (name)
+   task automatic run_test(input string name);
+     case (name)
+-      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
 +      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows",
 +      "fast_attack":
-+        test_case(name, name != "workload" && name != "overrun",
+         test_case(name, name != "workload" && name != "overrun",
+-                  name == "mv_edges" || name == "overrun" || name == "update",
 +                  name == "mv_edges" || name == "overrun" || name == "update" || name == "fast_attack",
-+                  name == "workload");
-+      "reset_core": test_reset_core();
-+      "reset_ring": test_reset_ring();
-+      "reset_min": test_reset_min();
-+      "ring": test_ring();
-+      default: fail($sformatf("unknown test %s", name));
-+    endcase
-+  endtask
-+
-   // run
- 
-   initial begin
-@@ -2218,17 +2353,18 @@
-     void'($urandom(seed));
-     build_tables();
-     reg_model_reset();
--    case (test_name)
--      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
--        test_case(test_name, test_name != "workload" && test_name != "overrun",
--                  test_name == "mv_edges" || test_name == "overrun" || test_name == "update",
--                  test_name == "workload");
--      "reset_core": test_reset_core();
--      "reset_ring": test_reset_ring();
--      "reset_min": test_reset_min();
--      "ring": test_ring();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+
-+    // tests separated by commas run one after the other, each from its own power-on reset
-+    begin
-+      int first;
-+      first = 0;
-+      for (int i = 0; i <= test_name.len(); i++) begin
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          run_test(test_name.substr(first, i - 1));
-+          first = i + 1;
-+        end
-+      end
-+    end
-     core_wait(8);
-     finish_run();
-   end
+                   name == "workload");
+       "reset_core": test_reset_core();
+       "reset_ring": test_reset_ring();
 --- a/design.json
 +++ b/design.json
 @@ -51,12 +51,12 @@

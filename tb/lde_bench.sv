@@ -1812,7 +1812,7 @@ module lde_bench #(
   int generator_gap_min = 24;
   int generator_gap_max = 30;
 
-  // short frames with every decode segment start in them, gaps shorter than a frame so it never goes idle
+  // short frames with every decode segment start in them, gaps that vary by less than a frame so it never goes idle
   task automatic table_generator();
     word_t word;
     int clocks;
@@ -1834,6 +1834,20 @@ module lde_bench #(
       end
       core_tick();
     end
+  endtask
+
+  task automatic generator_start();
+    generator_on = 1'b1;
+    fork
+      table_generator();
+    join_none
+  endtask
+
+  task automatic generator_stop();
+    generator_on = 1'b0;
+    core_tick();
+    rx_drain();
+    core_wait(LATENCY + 8);
   endtask
 
   task automatic wait_table_frames(input int frames);
@@ -2199,6 +2213,152 @@ module lde_bench #(
     out_mode = OUT_FREE;
   endtask
 
+  // both resets with the ring released after the core, and a frame start taken between the releases
+
+  real core_edge_time = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  // start_choice 0 puts the frame start at the first edge that the core takes, 1 at the last before the ring's release has crossed, 2 between
+  task automatic late_ring_round(input real ring_delay_ns, input int start_choice);
+    real period;
+    real core_release;
+    real ring_release;
+    real first_edge;
+    real start_time;
+    int ring_edge;
+    int start_edge;
+    logic [7:0] value;
+    logic [7:0] status;
+
+    step = $sformatf("both resets, ring released %0.0f ns after the core", ring_delay_ns);
+    generator_stop();
+    out_mode = OUT_TABLE;
+    table_open = 1'b0;
+    table_old = 0;
+    table_new = 0;
+    table_allowed = 1;
+    front_clocks = 0;
+    valid_input_clocks = 0;
+    measure_on = 1'b1;
+
+    random_phase();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(200.0);
+
+    // edge 0 is the first core edge after the core's release and ring_edge the first after the ring's
+    @(posedge core_clk);
+    first_edge = $realtime;
+    @(posedge core_clk);
+    period = $realtime - first_edge;
+    #(0.5 + real'($urandom_range(0, 600)) / 100.0);
+    core_release = $realtime;
+    first_edge = core_edge_time + period;
+    ring_release = core_release + ring_delay_ns;
+    ring_edge = 0;
+    while (first_edge + ring_edge * period < ring_release)
+      ring_edge++;
+    if (first_edge + ring_edge * period - ring_release < 0.3) begin
+      ring_release = ring_release + 0.6;
+      ring_edge++;
+    end else if (ring_edge > 0 && ring_release - (first_edge + (ring_edge - 1) * period) < 0.3)
+      ring_release = ring_release + 0.6;
+
+    // the core takes pixels from edge 2, and the ring's release reaches the core at edge ring_edge + 2 at the earliest
+    if (start_choice == 0)
+      start_edge = 2;
+    else if (start_choice == 1)
+      start_edge = ring_edge + 2;
+    else
+      start_edge = $urandom_range(2, ring_edge + 2);
+    start_time = first_edge + (start_edge - 1) * period + 1.0;
+
+    core_rst_n = 1'b1;
+    block_running = 1'b0;
+    block_idle = 1'b0;
+    reg_model_reset();
+    forget_period();
+    fork
+      begin
+        #(ring_release - core_release);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(start_time - core_release);
+        push_random_frame(16);
+      end
+    join
+    ring_wait_clocks(24);
+    rx_drain();
+    core_wait(LATENCY + 8);
+    step = $sformatf("both resets, ring released %0.1f ns after the core, frame start taken %0.1f ns after the core",
+                     ring_release - core_release, start_time - 1.0 + period - core_release);
+
+    expect_read(FRAME_COUNT, 8'h01, "frame start taken between the releases");
+    expect_read(UPDATE, 8'h00, "UPDATE after both resets");
+    expect_read(STATUS, 8'h00, "STATUS after both resets");
+
+    value = 8'd64 ^ 8'($urandom_range(1, 255));
+    dut_write(16'h0020, value);
+    expect_read(16'h0020, value, "write after both resets");
+    read_status(status);
+    if (status[1])
+      fail("a write after both resets was rejected (STATUS bit 1)");
+    dut_write(16'h0020, 8'd64);
+
+    write_table_set(1);
+    expect_read(WIDTH, 8'd1, "table set written after both resets");
+    expect_read(16'h0113, 8'(knot_decode[1][9] >> 8), "table set written after both resets");
+    dut_write(UPDATE, 8'h01);
+    expect_read(UPDATE, 8'h01, "update written after a frame start, pending until the next one");
+    table_new = 1;
+    table_allowed = 3;
+    generator_start();
+    wait_update_clear("update after both resets");
+    wait_table_frames(3);
+    if (single_set(table_last) != 1)
+      fail($sformatf("frames after the update match configurations %b, not the written set 1", 3'(table_last)));
+    read_status(status);
+    if (status[1])
+      fail("STATUS write-rejected bit set by the writes after both resets");
+    generator_stop();
+    measure_on = 1'b0;
+    if (front_clocks != valid_input_clocks)
+      fail($sformatf("%0d front output clocks for %0d valid input clocks", front_clocks, valid_input_clocks));
+  endtask
+
+  task automatic test_reset_late_ring();
+    real delays [12] = '{4.0, 9.0, 15.0, 22.0, 30.0, 45.0, 60.0, 90.0, 130.0, 180.0, 240.0, 300.0};
+    power_on(200.0);
+    rx_stalls = 1'b0;
+    rx_junk = 1'b1;
+    generator_gap_min = 24;
+    generator_gap_max = 30;
+    foreach (delays[i]) begin
+      late_ring_round(delays[i], 1);
+      if (delays[i] >= 45.0)
+        late_ring_round(delays[i], i % 2 == 0 ? 0 : 2);
+    end
+    out_mode = OUT_FREE;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
+        test_case(name, name != "workload" && name != "overrun",
+                  name == "mv_edges" || name == "overrun" || name == "update",
+                  name == "workload");
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_min": test_reset_min();
+      "ring": test_ring();
+      "reset_late_ring": test_reset_late_ring();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run
 
   initial begin
@@ -2218,17 +2378,18 @@ module lde_bench #(
     void'($urandom(seed));
     build_tables();
     reg_model_reset();
-    case (test_name)
-      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
-        test_case(test_name, test_name != "workload" && test_name != "overrun",
-                  test_name == "mv_edges" || test_name == "overrun" || test_name == "update",
-                  test_name == "workload");
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_min": test_reset_min();
-      "ring": test_ring();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // tests separated by commas run one after the other, each from its own power-on reset
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
     core_wait(8);
     finish_run();
   end
