@@ -49,7 +49,7 @@
       "+test=reset_core,reset_late_ring",
       "+test=reset_ring",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
-      "+test=idle",
+      "+test=idle,idle_edge",
       "+test=mv_edges",
       "+test=overrun",
       "+test=geometry",

@@ -272,7 +272,7 @@
      dut_write(FRAME_COUNT, 8'h33);
      dut_write(OVERRUN_COUNT, 8'h44);
      dut_write(GEOMETRY_ERRORS, 8'h55);
-@@ -2346,9 +2466,10 @@
+@@ -2622,9 +2742,10 @@
  
    task automatic run_test(input string name);
      case (name)
@@ -289,7 +289,7 @@
 +++ b/design.json
 @@ -51,12 +51,12 @@
        "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
-       "+test=idle",
+       "+test=idle,idle_edge",
        "+test=mv_edges",
 -      "+test=overrun",
 +      "+test=overrun,levels",

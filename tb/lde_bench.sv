@@ -2344,6 +2344,282 @@ module lde_bench #(
     out_mode = OUT_FREE;
   endtask
 
+  // frames of one peak level: each block holds a pixel at LEVEL_CODE and none above it, so the map is flat
+
+  localparam int LEVEL_CODE = 700;
+  localparam int IDLE_GAP = 1400;
+
+  int level_back = 4095;
+  logic [9:0] level_table [1024];
+  logic [9:0] level_back_code;
+
+  function automatic int scaled_level(input int linear, input int level);
+    int shift;
+    longint normal;
+    longint reciprocal;
+    longint product;
+    shift = 0;
+    while (shift < 11 && ((level << shift) & 2048) == 0)
+      shift++;
+    normal = longint'(level << shift);
+    reciprocal = (longint'(4095) << 17) / normal;
+    product = ((longint'(linear) * reciprocal) << shift) >> 17;
+    return product > 65535 ? 65535 : int'(product);
+  endfunction
+
+  // reset tables and minimum level
+  task automatic build_level();
+    level_back = decode_level(0, LEVEL_CODE) >> 4;
+    if (level_back < 32)
+      level_back = 32;
+    for (int code = 0; code < 1024; code++)
+      level_table[code] = 10'(front_code(0, scaled_level(decode_level(0, code), level_back)));
+    level_back_code = 10'(back_code(0, level_back));
+  endtask
+
+  function automatic pixels_t level_front(input pixels_t pixels);
+    pixels_t value;
+    for (int channel = 0; channel < 3 * LANES; channel++)
+      value[10*channel +: 10] = level_table[pixels[10*channel +: 10]];
+    return value;
+  endfunction
+
+  task automatic push_level_frame(input int width, input int height);
+    word_t word;
+    int line_clocks;
+    int block_clocks;
+    line_clocks = 32 * width / LANES;
+    block_clocks = 32 / LANES;
+    for (int i = 0; i < line_clocks * height; i++) begin
+      word = '0;
+      word[PIXEL_BITS] = i == 0;
+      for (int channel = 0; channel < 3 * LANES; channel++)
+        word[10*channel +: 10] = 10'($urandom_range(0, LEVEL_CODE));
+      if ((i % line_clocks) % block_clocks == 0 && (i / line_clocks) % 32 == 0)
+        word[29:20] = 10'(LEVEL_CODE);
+      push_word(word, 1'b0, 1'b0);
+    end
+  endtask
+
+  // each front frame is classed as safe (bit 0) or the flat map's (bit 1) by its pixels
+  bit level_on = 0;
+  bit level_open = 0;
+  int level_count = 0;
+  bit level_safe = 0;
+  bit level_normal = 0;
+  bit level_mv_before = 0;
+  longint level_last_valid = 0;
+  longint level_mv_fall = -1;
+  longint level_mv_rise = -1;
+  int level_frames = 0;
+  longint level_in_start [$];
+  longint level_in_gap [$];
+  longint level_out_start [$];
+  int level_out_clocks [$];
+  int level_out_kind [$];
+
+  task automatic level_close();
+    if (level_open) begin
+      level_out_clocks.push_back(level_count);
+      level_out_kind.push_back(int'({level_normal, level_safe}));
+    end
+    level_open = 1'b0;
+  endtask
+
+  always @(negedge core_clk) begin
+    pixels_t source;
+    if (level_on) begin
+      if (rx_valid && rx_frame_start) begin
+        level_frames++;
+        level_in_start.push_back(core_cycle);
+        level_in_gap.push_back(core_cycle - level_last_valid);
+      end
+      if (rx_valid)
+        level_last_valid = core_cycle;
+      if (level_mv_before && !mv_ready)
+        level_mv_fall = core_cycle;
+      if (!level_mv_before && mv_ready)
+        level_mv_rise = core_cycle;
+      if (front_valid && front_frame_start) begin
+        level_close();
+        level_open = 1'b1;
+        level_count = 0;
+        level_safe = 1'b1;
+        level_normal = 1'b1;
+        level_out_start.push_back(core_cycle);
+      end
+      if (front_valid && !level_open)
+        fail("front output before any front frame start");
+      else if (front_valid) begin
+        source = input_pixels[int'((core_cycle + 64 - (LATENCY - 1)) % 64)];
+        if (front_pixel != table_front(0, source) || back_pixel != back_full[0])
+          level_safe = 1'b0;
+        if (front_pixel != level_front(source) || back_pixel != level_back_code)
+          level_normal = 1'b0;
+        level_count++;
+      end
+    end
+    level_mv_before = mv_ready;
+  end
+
+  function automatic string kind_name(input int kind);
+    if (kind == 1)
+      return "a safe frame";
+    if (kind == 2)
+      return "a normal frame";
+    if (kind == 3)
+      return "a normal or safe frame";
+    return "neither a safe frame nor one of the map";
+  endfunction
+
+  // allowed[f] is the kind that the rule gives input frame f of the round
+  task automatic level_round_check(input int allowed [$], input int frame_clocks, input string what);
+    int matched;
+    int found;
+    level_close();
+    if (level_in_start.size() != allowed.size())
+      fail($sformatf("%s: %0d frame starts driven, the bench meant %0d", what, level_in_start.size(), allowed.size()));
+    matched = 0;
+    foreach (level_in_start[f]) begin
+      found = -1;
+      foreach (level_out_start[o])
+        if (level_out_start[o] == level_in_start[f] + LATENCY - 1)
+          found = o;
+      if (found < 0)
+        fail($sformatf("%s: the frame starting %0d clocks after the last valid clock gave no front output",
+                       what, level_in_gap[f]));
+      else begin
+        matched++;
+        if (level_out_clocks[found] != frame_clocks)
+          fail($sformatf("%s: the frame starting %0d clocks after the last valid clock gave %0d front clocks for %0d valid input clocks",
+                         what, level_in_gap[f], level_out_clocks[found], frame_clocks));
+        else if (f < allowed.size() && (level_out_kind[found] & allowed[f]) == 0)
+          fail($sformatf("%s: the frame starting %0d clocks after the last valid clock is %s, the rule gives %s",
+                         what, level_in_gap[f], kind_name(level_out_kind[found]), kind_name(allowed[f])));
+      end
+    end
+    if (matched != level_out_start.size())
+      fail($sformatf("%s: %0d front frames for %0d matched frame starts", what, level_out_start.size(), matched));
+    level_in_start.delete();
+    level_in_gap.delete();
+    level_out_start.delete();
+    level_out_clocks.delete();
+    level_out_kind.delete();
+  endtask
+
+  // gaps are clocks from the previous frame's last valid clock to the frame start, the first one long enough for idle
+  task automatic edge_lead(input int width, input int height, input int gaps [$]);
+    foreach (gaps[i]) begin
+      push_invalid(gaps[i] - 1);
+      push_level_frame(width, height);
+    end
+  endtask
+
+  // a round without a frame start after the lead gives the clock at which idle is declared
+  task automatic edge_calibrate(input int width, input int height, input int gaps [$], input int kinds [$],
+                                input int period, output int idle_offset, input string what);
+    logic [7:0] status;
+    int frame_clocks;
+    frame_clocks = 32 * width / LANES * height;
+    edge_lead(width, height, gaps);
+    push_invalid(period + 1200);
+    while (rx_queue.size() > 400)
+      core_tick();
+    idle_offset = int'(level_mv_fall - level_last_valid);
+    if (level_mv_fall < level_last_valid || level_mv_rise > level_mv_fall || mv_ready)
+      fail($sformatf("%s: mv_ready not low %0d clocks after the last valid clock", what,
+                     core_cycle - level_last_valid));
+    else if (idle_offset + 1 < period)
+      fail($sformatf("%s: idle declared %0d clocks after the last valid clock, within the frame period of %0d",
+                     what, idle_offset, period));
+    read_status(status);
+    if (!status[0])
+      fail($sformatf("%s: STATUS idle bit clear %0d clocks after the last valid clock", what,
+                     core_cycle - level_last_valid));
+    rx_drain();
+    core_wait(LATENCY + 8);
+    level_round_check(kinds, frame_clocks, what);
+  endtask
+
+  // a test frame after the lead at every gap from first to last, judged against the clock at which idle is declared
+  task automatic edge_sweep(input int width, input int height, input int gaps [$], input int kinds [$],
+                            input int first, input int last, input int idle_offset, input int pass_end,
+                            input string what);
+    int frame_clocks;
+    int kind;
+    int allowed [$];
+    frame_clocks = 32 * width / LANES * height;
+    for (int gap = first; gap <= last; gap++) begin
+      // one clock either side of the idle clock may go either way
+      if (gap >= idle_offset + 2)
+        kind = 1;
+      else if (gap < idle_offset && gap >= pass_end)
+        kind = 2;
+      else
+        kind = 3;
+      allowed = kinds;
+      allowed.push_back(kind);
+      edge_lead(width, height, gaps);
+      push_invalid(gap - 1);
+      push_level_frame(width, height);
+      rx_drain();
+      core_wait(LATENCY + 8);
+      level_round_check(allowed, frame_clocks, $sformatf("%s, test frame %0d clocks after the last valid clock", what, gap));
+    end
+  endtask
+
+  task automatic test_idle_edge();
+    int gaps [$];
+    int kinds [$];
+    int idle_offset;
+    int period;
+    int bound;
+    power_on(200.0);
+    rx_stalls = 1'b0;
+    rx_junk = 1'b1;
+    out_mode = OUT_FREE;
+    mv_enable = 1'b0;
+    build_level();
+    dut_write(WIDTH, 8'd2);
+    dut_write(HEIGHT, 8'd2);
+    dut_write(16'h0012, 8'd0);
+    dut_write(UPDATE, 8'h01);
+    wait_update_clear("geometry of the idle test");
+    reg_file[WIDTH] = 8'd2;
+    reg_file[HEIGHT] = 8'd2;
+    reg_file[16'h0012] = 8'd0;
+    level_on = 1'b1;
+    level_last_valid = core_cycle;
+
+    // frames of 32 clocks with a 600-clock blank, so the frame period is 632
+    step = "idle edge, frame period 632";
+    period = 632;
+    bound = pass_bound(2, 2);
+    gaps = '{IDLE_GAP, 601, 601, 601};
+    kinds = '{3, 2, 2, 2};
+    edge_calibrate(2, 2, gaps, kinds, period, idle_offset, "frame period 632, no frame start after the blank");
+    edge_calibrate(2, 2, gaps, kinds, period, idle_offset, "frame period 632, no frame start after the blank");
+    edge_sweep(2, 2, gaps, kinds, period - 2, idle_offset + 6, idle_offset, bound, "frame period 632");
+
+    // an overrun frame 40 clocks after a pooled frame and the next frame 12 clocks after it give a period of 43,
+    // shorter than the passes that follow the last frame
+    step = "idle edge, frame period 43 with the passes running";
+    period = 43;
+    gaps = '{IDLE_GAP, 40, 12};
+    kinds = '{3, 3, 3};
+    edge_calibrate(2, 2, gaps, kinds, period, idle_offset, "frame period 43, no frame start after the blank");
+    if (idle_offset < period + 30)
+      fail($sformatf("bench setup: idle declared %0d clocks after the last valid clock, so the passes did not outlast the period of %0d",
+                     idle_offset, period));
+    edge_sweep(2, 2, gaps, kinds, period - 2, idle_offset + 6, idle_offset, bound, "frame period 43");
+
+    level_on = 1'b0;
+    out_mode = OUT_FREE;
+    step = "idle edge, counts";
+    expect_read(FRAME_COUNT, 8'(level_frames), "every frame start of the idle-edge rounds taken");
+    expect_read(GEOMETRY_ERRORS, 8'h00, "no frame of the idle-edge rounds cut short or followed by surplus clocks");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
@@ -2355,6 +2631,7 @@ module lde_bench #(
       "reset_min": test_reset_min();
       "ring": test_ring();
       "reset_late_ring": test_reset_late_ring();
+      "idle_edge": test_idle_edge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
