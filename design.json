@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,reset_late_ring",
-      "+test=reset_ring",
+      "+test=reset_ring,reset_cross",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=idle,idle_edge",
       "+test=mv_edges",

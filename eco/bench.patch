@@ -31,7 +31,7 @@
        16'h0030: return 8'd60;
        16'h0031: return 8'd50;
        16'h0032: return 8'd30;
-@@ -370,6 +374,8 @@
+@@ -373,6 +377,8 @@
    int front_index = 0;
    int back_index = 0;
    int output_frame = -1;
@@ -40,7 +40,7 @@
    int output_position = 0;
  
    int table_allowed = 0;
-@@ -465,10 +471,13 @@
+@@ -468,10 +474,13 @@
              if (LANES == 2 && back_valid != ((output_position / (16 * int'(case_info[1]))) % 2 == 0))
                fail($sformatf("back_valid %b in line %0d of a frame: with two lanes back rows go out in even lines",
                               back_valid, output_position / (16 * int'(case_info[1]))));
@@ -55,7 +55,7 @@
              output_position++;
            end
            front_index++;
-@@ -476,9 +485,12 @@
+@@ -479,9 +488,12 @@
          if (back_valid) begin
            if (back_index >= back_count)
              fail($sformatf("back output %0d beyond the %0d expected", back_index, back_count));
@@ -69,7 +69,7 @@
            back_index++;
          end
        end
-@@ -830,7 +842,7 @@
+@@ -842,7 +854,7 @@
        if (reference_serve) begin
          if (reference_write)
            candidate_update = address == UPDATE && symbol[0];
@@ -78,7 +78,7 @@
            reference_expected = '0;
          else
            reference_free = 1'b1;
-@@ -1106,7 +1118,7 @@
+@@ -1118,7 +1130,7 @@
    // every register that holds data, at its reset value
    task automatic check_all_registers(input bit core_too, input string what);
      for (int a = 0; a < REGISTER_END; a++) begin
@@ -87,7 +87,7 @@
          expect_read(16'(a), reg_reset(16'(a)), what);
      end
      expect_read(UPDATE, 8'h00, what);
-@@ -1170,6 +1182,25 @@
+@@ -1182,6 +1194,25 @@
    int frame_actual_gap [FRAME_CAPACITY];
    bit frame_loads [FRAME_CAPACITY];
  
@@ -113,7 +113,7 @@
    function automatic bit file_exists(input string path);
      int handle;
      handle = $fopen(path, "r");
-@@ -1184,7 +1215,8 @@
+@@ -1196,7 +1227,8 @@
      int starts;
      ok = 1'b0;
      case_name = name;
@@ -123,7 +123,7 @@
      foreach (case_info[i])
        case_info[i] = '0;
      if (!file_exists({folder, "info.hex"})) begin
-@@ -1251,9 +1283,75 @@
+@@ -1263,9 +1295,75 @@
        frame_cut[f] = int'(case_frames[f][31:16]);
        frame_surplus[f] = int'(case_frames[f][15:0]);
      end
@@ -199,7 +199,7 @@
    bit writer_busy = 0;
    bit restore_needed = 0;
    int hook_video = -1;
-@@ -1264,7 +1362,9 @@
+@@ -1276,7 +1374,9 @@
    // the case's writes before one frame, in order, as the block should take them
    task automatic case_writes(input int frame, output bit has_update);
      bit any;
@@ -209,7 +209,7 @@
      has_update = 1'b0;
      for (int i = 0; i < case_ring_count; i++) begin
        if (int'(case_ring[i][31:24]) == frame) begin
-@@ -1272,6 +1372,8 @@
+@@ -1284,6 +1384,8 @@
          burst_data.push_back(case_ring[i][7:0]);
          if (!update_pending && case_ring[i][23:8] == UPDATE && case_ring[i][0])
            has_update = 1'b1;
@@ -218,7 +218,7 @@
          model_write(case_ring[i][23:8], case_ring[i][7:0]);
          any = 1'b1;
        end
-@@ -1279,6 +1381,10 @@
+@@ -1291,6 +1393,10 @@
      if (!any)
        return;
      burst_write();
@@ -229,7 +229,7 @@
      if (has_update) begin
        update_cycle = core_cycle;
        frame_loads[frame] = 1'b1;
-@@ -1324,6 +1430,10 @@
+@@ -1336,6 +1442,10 @@
      front_index = 0;
      back_index = 0;
      output_frame = -1;
@@ -240,7 +240,7 @@
      mv_next = 0;
      rx_case_frames = 0;
      mv_frames_open = 0;
-@@ -1362,6 +1472,10 @@
+@@ -1374,6 +1484,10 @@
        fail($sformatf("%0d back words out of %0d expected", back_index, back_count));
      if (mv_next != mv_count)
        fail($sformatf("%0d vector words taken out of %0d", mv_next, mv_count));
@@ -251,7 +251,7 @@
      mv_enable = 1'b0;
      if (counters) begin
        overruns = 0;
-@@ -2049,10 +2163,16 @@
+@@ -2061,10 +2175,16 @@
        data = 8'($urandom);
        dut_write({4'h0, 4'($urandom_range(2, 15)), 8'($urandom)}, data);
      end
@@ -272,7 +272,7 @@
      dut_write(FRAME_COUNT, 8'h33);
      dut_write(OVERRUN_COUNT, 8'h44);
      dut_write(GEOMETRY_ERRORS, 8'h55);
-@@ -2622,9 +2742,10 @@
+@@ -2806,9 +2926,10 @@
  
    task automatic run_test(input string name);
      case (name)

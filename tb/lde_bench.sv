@@ -325,6 +325,12 @@ module lde_bench #(
     return value;
   endfunction
 
+  task automatic build_set(input int set);
+    for (int code = 0; code < 1024; code++)
+      front_table[set][code] = 10'(front_code(set, decode_level(set, code)));
+    back_full[set] = 10'(back_code(set, 4095));
+  endtask
+
   // set 0 is the reset configuration, sets 1 and 2 are the alternates of the reset tests
   task automatic build_tables();
     for (int k = 0; k <= 16; k++) begin
@@ -338,11 +344,8 @@ module lde_bench #(
       knot_back[1][k] = 200 * k;
       knot_back[2][k] = 4092 - 150 * k;
     end
-    for (int set = 0; set < 3; set++) begin
-      for (int code = 0; code < 1024; code++)
-        front_table[set][code] = 10'(front_code(set, decode_level(set, code)));
-      back_full[set] = 10'(back_code(set, 4095));
-    end
+    for (int set = 0; set < 3; set++)
+      build_set(set);
   endtask
 
   // output monitor
@@ -736,8 +739,11 @@ module lde_bench #(
   logic [8:0] reference_expected = '0;
   bit reference_free = 0;
   bit candidate_update = 0;
+  bit candidate_written = 0;
   real update_served_time = 0.0;
   int update_served_count = 0;
+  real write_served_time = 0.0;
+  int write_served_count = 0;
   int ring_mismatches = 0;
 
   always @(negedge ring_rst_n)
@@ -757,6 +763,10 @@ module lde_bench #(
     if (candidate_update) begin
       update_served_time = $realtime + RING_HALF_NS;
       update_served_count++;
+    end
+    if (candidate_written) begin
+      write_served_time = $realtime + RING_HALF_NS;
+      write_served_count++;
     end
   endtask
 
@@ -800,6 +810,7 @@ module lde_bench #(
     candidate_write = reference_write;
     candidate_address = reference_address;
     candidate_update = 1'b0;
+    candidate_written = 1'b0;
     reference_expected = symbol;
     reference_free = 1'b0;
     if (!ring_rst_n) begin
@@ -827,6 +838,7 @@ module lde_bench #(
     end else if (reference_position == 3) begin
       candidate_position = 4;
       address = reference_address;
+      candidate_written = reference_serve && reference_write;
       if (reference_serve) begin
         if (reference_write)
           candidate_update = address == UPDATE && symbol[0];
@@ -2620,6 +2632,178 @@ module lde_bench #(
     expect_read(GEOMETRY_ERRORS, 8'h00, "no frame of the idle-edge rounds cut short or followed by surplus clocks");
   endtask
 
+  // a core reset while a write is served, and a ring reset in the clock of a shadow load
+
+  // the write's data byte is registered at write_served_time, and the phases cover that ring clock and the next
+  task automatic cross_core_reset(input int round);
+    real phases [12] = '{1.0, 4.5, 8.0, 11.5, 15.0, 18.5, 22.0, 25.5, 29.0, 32.5, 36.0, 55.0};
+    logic [15:0] address;
+    logic [7:0] previous;
+    logic [7:0] written;
+    logic [7:0] value;
+    logic [7:0] status;
+    int knot;
+    int served;
+    int tag;
+    knot = (5 * round + 2) % 17;
+    address = 16'(DECODE_KNOT + 2 * knot + round % 2);
+    previous = round % 2 ? 8'(knot_decode[1][knot] >> 8) : 8'(knot_decode[1][knot]);
+    written = ~previous;
+    step = $sformatf("core reset %0.1f ns into the write of %h", phases[round], address);
+    for (int k = 0; k <= 16; k++) begin
+      knot_decode[2][k] = knot_decode[1][k];
+      knot_front[2][k] = knot_front[1][k];
+      knot_back[2][k] = knot_back[1][k];
+    end
+    if (round % 2)
+      knot_decode[2][knot][15:8] = written;
+    else
+      knot_decode[2][knot][7:0] = written;
+    build_set(2);
+
+    generator_stop();
+    served = write_served_count;
+    ring_send(header(1'b1, 1), address, written, 4, tag);
+    while (write_served_count == served)
+      #(1.0);
+    #(write_served_time + phases[round] - $realtime);
+    core_rst_n = 1'b0;
+    table_close();
+    #(RESET_MIN_NS + 40.0);
+    core_rst_n = 1'b1;
+    block_running = 1'b0;
+    block_idle = 1'b0;
+    forget_period();
+    ring_wait(tag);
+    ring_wait_clocks(24);
+
+    dut_read(address, value);
+    read_status(status);
+    if (value === previous) begin
+      if (!status[1])
+        fail($sformatf("write of %h to %h neither stored nor reported in STATUS bit 1", written, address));
+    end else if (value === written) begin
+      if (status[1])
+        fail($sformatf("write of %h to %h stored and also reported as rejected", written, address));
+      knot_decode[1][knot] = knot_decode[2][knot];
+      build_set(1);
+    end else
+      fail($sformatf("write of %h over %h at %h left %h", written, previous, address, value));
+    if (status[1])
+      clear_rejected();
+    expect_read(UPDATE, 8'h00, "first load after a core reset");
+
+    // the core loaded the file at once after the release, so the frames use what the file holds
+    table_old = 1;
+    table_new = 1;
+    table_allowed = 2;
+    generator_start();
+    wait_table_frames(3);
+    if (table_last != 2)
+      fail($sformatf("frames after the core reset match configurations %b, not the file's", 3'(table_last)));
+  endtask
+
+  // the load is taken in the clock of the first frame start at the port after the request has crossed,
+  // and most phases fall before that clock's edge, where the frame start at the port holds the load enable high
+  task automatic cross_ring_reset(input int round, inout int current);
+    real phases [10] = '{0.3, 0.8, 1.3, 1.8, 2.3, 2.8, 3.3, 3.7, 4.6, 6.5};
+    logic [7:0] status;
+    real served_time;
+    int served;
+    int tag;
+    int other;
+    int now_set;
+    other = current == 1 ? 2 : 1;
+    step = $sformatf("ring reset %0.1f ns into the clock of a shadow load", phases[round]);
+    write_table_set(other);
+    table_old = current;
+    table_new = other;
+    table_allowed = (1 << current) | (1 << other);
+
+    // the write goes out just after a frame start, so the next one is a frame period away
+    wait (!(rx_valid && rx_frame_start));
+    wait (rx_valid && rx_frame_start);
+    served = update_served_count;
+    ring_send(header(1'b1, 1), UPDATE, 8'h01, 4, tag);
+    while (update_served_count == served)
+      #(1.0);
+    served_time = update_served_time;
+    wait (!(rx_valid && rx_frame_start));
+    wait (rx_valid && rx_frame_start);
+    if ($realtime < served_time + 2.0 * 2.0 * RING_HALF_NS + 4.0 * core_period_ns)
+      fail($sformatf("bench setup: frame start %0.1f ns after the UPDATE write, before its request has crossed",
+                     $realtime - served_time));
+    #(phases[round]);
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS + 40.0);
+    ring_rst_n = 1'b1;
+    ring_wait(tag);
+    ring_wait_clocks(12);
+
+    for (int a = 0; a < 512; a++)
+      reg_file[a] = reg_reset(16'(a));
+    expect_read(CONTROL, 8'h01, "register file after a ring reset");
+    expect_read(16'h0109, reg_reset(16'h0109), "register file after a ring reset");
+    expect_read(UPDATE, 8'h00, "no update pending after a ring reset");
+    read_status(status);
+    if (status != 8'h00)
+      fail($sformatf("STATUS %h after a ring reset with the video running", status));
+    wait_table_frames(3);
+    now_set = single_set(table_last);
+    if (now_set != current && now_set != other)
+      fail($sformatf("frames after the ring reset match configurations %b (before %0d, loading %0d)",
+                     3'(table_last), current, other));
+    else
+      current = now_set;
+    table_old = current;
+    table_new = current;
+    table_allowed = 1 << current;
+  endtask
+
+  task automatic test_reset_cross();
+    int current;
+    power_on(200.0);
+    rx_stalls = 1'b0;
+    rx_junk = 1'b1;
+    out_mode = OUT_FREE;
+    generator_gap_min = 24;
+    generator_gap_max = 30;
+    build_tables();
+    write_table_set(1);
+    dut_write(UPDATE, 8'h01);
+    wait_update_clear("load of the reset-crossing test");
+    out_mode = OUT_TABLE;
+    table_open = 1'b0;
+    table_old = 1;
+    table_new = 1;
+    table_allowed = 2;
+    generator_start();
+    wait_table_frames(2);
+    for (int round = 0; round < 12; round++)
+      cross_core_reset(round);
+
+    // frames 120 clocks apart, so that an update written after one frame start waits for the next
+    step = "load before the ring resets";
+    generator_stop();
+    build_tables();
+    write_table_set(1);
+    dut_write(UPDATE, 8'h01);
+    table_allowed = 3;
+    generator_gap_min = 100;
+    generator_gap_max = 104;
+    generator_start();
+    wait_update_clear("load before the ring resets");
+    wait_table_frames(3);
+    table_old = 1;
+    table_new = 1;
+    table_allowed = 2;
+    current = 1;
+    for (int round = 0; round < 10; round++)
+      cross_ring_reset(round, current);
+    generator_stop();
+    out_mode = OUT_FREE;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
@@ -2632,6 +2816,7 @@ module lde_bench #(
       "ring": test_ring();
       "reset_late_ring": test_reset_late_ring();
       "idle_edge": test_idle_edge();
+      "reset_cross": test_reset_cross();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
