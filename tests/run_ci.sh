@@ -25,12 +25,13 @@ for tool in $TOOL_COMMANDS; do
   step "tool-$tool" command -v "$tool"
 done
 
-# function: model, bench, mutants, coverage, the two-lane build and the ECO revision's bench
+# function: model, bench, mutants, coverage, the two-lane build, the enable check and the ECO revision's bench
 function_checks() {
   step model-check make model-check
   step cases make cases
   step bench signoff run signoff/lde.toml --only lock,design,bench -j 4 --out build/signoff/ci_bench
   step lanes2 bash tests/run_lanes2.sh
+  step crossing sh tests/run_crossing.sh
   step mutants signoff run signoff/lde.toml --only mutants -j 4 --out build/signoff/ci_mutants
   step coverage signoff run signoff/lde.toml --only coverage -j 2 --out build/signoff/ci_coverage
   step eco-bench make eco-bench
