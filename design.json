@@ -6,6 +6,7 @@
     "rtl/lde_clock_gate.sv",
     "rtl/lde_sync.sv",
     "rtl/lde_reset_sync.sv",
+    "rtl/lde_reset_carry.sv",
     "rtl/lde_ring_node.sv",
     "rtl/lde_regfile.sv",
     "rtl/lde_update.sv",
@@ -51,8 +52,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
       "+test=idle,idle_edge",
       "+test=mv_edges",
-      "+test=overrun",
-      "+test=geometry",
+      "+test=overrun,cut_overrun",
+      "+test=geometry,geometry_change",
       "+test=levels",
       "+test=update",
       "+test=map_rows",

@@ -40,7 +40,7 @@
    int output_position = 0;
  
    int table_allowed = 0;
-@@ -468,10 +474,13 @@
+@@ -574,10 +580,13 @@
              if (LANES == 2 && back_valid != ((output_position / (16 * int'(case_info[1]))) % 2 == 0))
                fail($sformatf("back_valid %b in line %0d of a frame: with two lanes back rows go out in even lines",
                               back_valid, output_position / (16 * int'(case_info[1]))));
@@ -55,7 +55,7 @@
              output_position++;
            end
            front_index++;
-@@ -479,9 +488,12 @@
+@@ -585,9 +594,12 @@
          if (back_valid) begin
            if (back_index >= back_count)
              fail($sformatf("back output %0d beyond the %0d expected", back_index, back_count));
@@ -69,7 +69,7 @@
            back_index++;
          end
        end
-@@ -842,7 +854,7 @@
+@@ -950,7 +962,7 @@
        if (reference_serve) begin
          if (reference_write)
            candidate_update = address == UPDATE && symbol[0];
@@ -78,7 +78,7 @@
            reference_expected = '0;
          else
            reference_free = 1'b1;
-@@ -1118,7 +1130,7 @@
+@@ -1228,7 +1240,7 @@
    // every register that holds data, at its reset value
    task automatic check_all_registers(input bit core_too, input string what);
      for (int a = 0; a < REGISTER_END; a++) begin
@@ -87,7 +87,7 @@
          expect_read(16'(a), reg_reset(16'(a)), what);
      end
      expect_read(UPDATE, 8'h00, what);
-@@ -1182,6 +1194,25 @@
+@@ -1293,6 +1305,25 @@
    int frame_actual_gap [FRAME_CAPACITY];
    bit frame_loads [FRAME_CAPACITY];
  
@@ -113,7 +113,7 @@
    function automatic bit file_exists(input string path);
      int handle;
      handle = $fopen(path, "r");
-@@ -1196,7 +1227,8 @@
+@@ -1307,7 +1338,8 @@
      int starts;
      ok = 1'b0;
      case_name = name;
@@ -123,7 +123,7 @@
      foreach (case_info[i])
        case_info[i] = '0;
      if (!file_exists({folder, "info.hex"})) begin
-@@ -1263,9 +1295,75 @@
+@@ -1374,9 +1406,75 @@
        frame_cut[f] = int'(case_frames[f][31:16]);
        frame_surplus[f] = int'(case_frames[f][15:0]);
      end
@@ -199,7 +199,7 @@
    bit writer_busy = 0;
    bit restore_needed = 0;
    int hook_video = -1;
-@@ -1276,7 +1374,9 @@
+@@ -1387,7 +1485,9 @@
    // the case's writes before one frame, in order, as the block should take them
    task automatic case_writes(input int frame, output bit has_update);
      bit any;
@@ -209,7 +209,7 @@
      has_update = 1'b0;
      for (int i = 0; i < case_ring_count; i++) begin
        if (int'(case_ring[i][31:24]) == frame) begin
-@@ -1284,6 +1384,8 @@
+@@ -1395,6 +1495,8 @@
          burst_data.push_back(case_ring[i][7:0]);
          if (!update_pending && case_ring[i][23:8] == UPDATE && case_ring[i][0])
            has_update = 1'b1;
@@ -218,7 +218,7 @@
          model_write(case_ring[i][23:8], case_ring[i][7:0]);
          any = 1'b1;
        end
-@@ -1291,6 +1393,10 @@
+@@ -1402,6 +1504,10 @@
      if (!any)
        return;
      burst_write();
@@ -229,7 +229,7 @@
      if (has_update) begin
        update_cycle = core_cycle;
        frame_loads[frame] = 1'b1;
-@@ -1336,6 +1442,10 @@
+@@ -1447,6 +1553,10 @@
      front_index = 0;
      back_index = 0;
      output_frame = -1;
@@ -240,7 +240,7 @@
      mv_next = 0;
      rx_case_frames = 0;
      mv_frames_open = 0;
-@@ -1374,6 +1484,10 @@
+@@ -1485,6 +1595,10 @@
        fail($sformatf("%0d back words out of %0d expected", back_index, back_count));
      if (mv_next != mv_count)
        fail($sformatf("%0d vector words taken out of %0d", mv_next, mv_count));
@@ -251,7 +251,7 @@
      mv_enable = 1'b0;
      if (counters) begin
        overruns = 0;
-@@ -2061,10 +2175,16 @@
+@@ -2172,10 +2286,16 @@
        data = 8'($urandom);
        dut_write({4'h0, 4'($urandom_range(2, 15)), 8'($urandom)}, data);
      end
@@ -272,14 +272,13 @@
      dut_write(FRAME_COUNT, 8'h33);
      dut_write(OVERRUN_COUNT, 8'h44);
      dut_write(GEOMETRY_ERRORS, 8'h55);
-@@ -2806,9 +2926,10 @@
- 
+@@ -2918,9 +3038,9 @@
    task automatic run_test(input string name);
      case (name)
--      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows":
-+      "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows",
-+      "fast_attack":
-         test_case(name, name != "workload" && name != "overrun",
+       "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows",
+-      "cut_overrun", "geometry_change":
++      "cut_overrun", "geometry_change", "fast_attack":
+         test_case(name, name != "workload" && name != "overrun" && name != "cut_overrun",
 -                  name == "mv_edges" || name == "overrun" || name == "update",
 +                  name == "mv_edges" || name == "overrun" || name == "update" || name == "fast_attack",
                    name == "workload");
@@ -287,13 +286,13 @@
        "reset_ring": test_reset_ring();
 --- a/design.json
 +++ b/design.json
-@@ -51,12 +51,12 @@
+@@ -52,12 +52,12 @@
        "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
        "+test=idle,idle_edge",
        "+test=mv_edges",
--      "+test=overrun",
-+      "+test=overrun,levels",
-       "+test=geometry",
+-      "+test=overrun,cut_overrun",
++      "+test=overrun,cut_overrun,levels",
+       "+test=geometry,geometry_change",
 -      "+test=levels",
        "+test=update",
        "+test=map_rows",

@@ -67,7 +67,6 @@ module lde
   logic display_off;
   logic display_off_load;
   logic enable;
-  logic idle_req;
   logic idle;
   logic accepting;
   logic accepting_next;
@@ -106,7 +105,7 @@ module lde
   logic [23:0] lb_wr_data;
   logic lb_row_ready;
 
-  // resets of both domains, each also carried into the other
+  // resets of both domains, each also carried into the other through a synchronizer of the receiving clock
   lde_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
@@ -114,7 +113,7 @@ module lde
     .rst_n_out(core_reset_n)
   );
 
-  lde_reset_sync u_ring_reset_core (
+  lde_reset_carry u_ring_reset_core (
     .clk(core_clk),
     .rst_n_in(ring_rst_n),
     .test_mode(scan_en),
@@ -128,7 +127,7 @@ module lde
     .rst_n_out(ring_reset_n)
   );
 
-  lde_reset_sync u_core_reset_ring (
+  lde_reset_carry u_core_reset_ring (
     .clk(ring_clk),
     .rst_n_in(core_rst_n),
     .test_mode(scan_en),
@@ -240,7 +239,6 @@ module lde
     .display_off_load(display_off_load),
     .lanes_busy(lanes_busy),
     .map_busy(map_busy),
-    .idle_req(idle_req),
     .idle(idle),
     .gate_enable(gate_enable),
     .accepting(accepting),
@@ -322,7 +320,6 @@ module lde
     .rst_n(core_reset_n),
     .cfg(cfg),
     .vec_enable(vector_enable),
-    .idle_req(idle_req),
     .idle(idle),
     .in_valid(in_valid),
     .in_frame_start(in_frame_start),

@@ -73,7 +73,7 @@ module lde_regfile
   // status from the core
   lde_sync #(.WIDTH(27)) u_status_sync (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .clear_n(core_rst_n),
     .d({acknowledge, loaded, idle, frame_count_gray, overrun_count_gray, geometry_error_gray}),
     .q({acknowledge_seen, loaded_seen, idle_seen, frame_count_seen, overrun_count_seen, geometry_error_seen})
   );
@@ -91,6 +91,12 @@ module lde_regfile
   assign pending = request ^ acknowledge_seen;
   assign held = pending | ~loaded_seen;
   assign store = access_write & ~held;
+
+  // a core reset reaches the hold only through its synchronizer, so the hold and the write enables move only at a
+  // ring edge; sampled at both edges, a change inside the second half of a clock fails
+  hold_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(held));
+  store_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(store));
+  reject_steady: assert property (@(edge clk) disable iff (!rst_n) !clk |-> $stable(access_write & held));
 
   // address fields
   assign page = access_address[15:8];
