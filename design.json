@@ -47,10 +47,10 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core,reset_late_ring",
+      "+test=reset_ring,reset_cross",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +seed=5",
-      "+test=idle",
+      "+test=idle,idle_edge",
       "+test=mv_edges",
       "+test=overrun,cut_overrun",
       "+test=geometry,geometry_change",

@@ -325,6 +325,12 @@ module lde_bench #(
     return value;
   endfunction
 
+  task automatic build_set(input int set);
+    for (int code = 0; code < 1024; code++)
+      front_table[set][code] = 10'(front_code(set, decode_level(set, code)));
+    back_full[set] = 10'(back_code(set, 4095));
+  endtask
+
   // set 0 is the reset configuration, sets 1 and 2 are the alternates of the reset tests
   task automatic build_tables();
     for (int k = 0; k <= 16; k++) begin
@@ -338,11 +344,8 @@ module lde_bench #(
       knot_back[1][k] = 200 * k;
       knot_back[2][k] = 4092 - 150 * k;
     end
-    for (int set = 0; set < 3; set++) begin
-      for (int code = 0; code < 1024; code++)
-        front_table[set][code] = 10'(front_code(set, decode_level(set, code)));
-      back_full[set] = 10'(back_code(set, 4095));
-    end
+    for (int set = 0; set < 3; set++)
+      build_set(set);
   endtask
 
   // output monitor
@@ -844,8 +847,11 @@ module lde_bench #(
   logic [8:0] reference_expected = '0;
   bit reference_free = 0;
   bit candidate_update = 0;
+  bit candidate_written = 0;
   real update_served_time = 0.0;
   int update_served_count = 0;
+  real write_served_time = 0.0;
+  int write_served_count = 0;
   int ring_mismatches = 0;
 
   always @(negedge ring_rst_n)
@@ -865,6 +871,10 @@ module lde_bench #(
     if (candidate_update) begin
       update_served_time = $realtime + RING_HALF_NS;
       update_served_count++;
+    end
+    if (candidate_written) begin
+      write_served_time = $realtime + RING_HALF_NS;
+      write_served_count++;
     end
   endtask
 
@@ -908,6 +918,7 @@ module lde_bench #(
     candidate_write = reference_write;
     candidate_address = reference_address;
     candidate_update = 1'b0;
+    candidate_written = 1'b0;
     reference_expected = symbol;
     reference_free = 1'b0;
     if (!ring_rst_n) begin
@@ -935,6 +946,7 @@ module lde_bench #(
     end else if (reference_position == 3) begin
       candidate_position = 4;
       address = reference_address;
+      candidate_written = reference_serve && reference_write;
       if (reference_serve) begin
         if (reference_write)
           candidate_update = address == UPDATE && symbol[0];
@@ -1923,7 +1935,7 @@ module lde_bench #(
   int generator_gap_min = 24;
   int generator_gap_max = 30;
 
-  // short frames with every decode segment start in them, gaps shorter than a frame so it never goes idle
+  // short frames with every decode segment start in them, gaps that vary by less than a frame so it never goes idle
   task automatic table_generator();
     word_t word;
     int clocks;
@@ -1945,6 +1957,20 @@ module lde_bench #(
       end
       core_tick();
     end
+  endtask
+
+  task automatic generator_start();
+    generator_on = 1'b1;
+    fork
+      table_generator();
+    join_none
+  endtask
+
+  task automatic generator_stop();
+    generator_on = 1'b0;
+    core_tick();
+    rx_drain();
+    core_wait(LATENCY + 8);
   endtask
 
   task automatic wait_table_frames(input int frames);
@@ -2310,6 +2336,585 @@ module lde_bench #(
     out_mode = OUT_FREE;
   endtask
 
+  // both resets with the ring released after the core, and a frame start taken between the releases
+
+  real core_edge_time = 0.0;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  // start_choice 0 puts the frame start at the first edge that the core takes, 1 at the last before the ring's release has crossed, 2 between
+  task automatic late_ring_round(input real ring_delay_ns, input int start_choice);
+    real period;
+    real core_release;
+    real ring_release;
+    real first_edge;
+    real start_time;
+    int ring_edge;
+    int start_edge;
+    logic [7:0] value;
+    logic [7:0] status;
+
+    step = $sformatf("both resets, ring released %0.0f ns after the core", ring_delay_ns);
+    generator_stop();
+    out_mode = OUT_TABLE;
+    table_open = 1'b0;
+    table_old = 0;
+    table_new = 0;
+    table_allowed = 1;
+    front_clocks = 0;
+    valid_input_clocks = 0;
+    measure_on = 1'b1;
+
+    random_phase();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(200.0);
+
+    // edge 0 is the first core edge after the core's release and ring_edge the first after the ring's
+    @(posedge core_clk);
+    first_edge = $realtime;
+    @(posedge core_clk);
+    period = $realtime - first_edge;
+    #(0.5 + real'($urandom_range(0, 600)) / 100.0);
+    core_release = $realtime;
+    first_edge = core_edge_time + period;
+    ring_release = core_release + ring_delay_ns;
+    ring_edge = 0;
+    while (first_edge + ring_edge * period < ring_release)
+      ring_edge++;
+    if (first_edge + ring_edge * period - ring_release < 0.3) begin
+      ring_release = ring_release + 0.6;
+      ring_edge++;
+    end else if (ring_edge > 0 && ring_release - (first_edge + (ring_edge - 1) * period) < 0.3)
+      ring_release = ring_release + 0.6;
+
+    // the core takes pixels from edge 2, and the ring's release reaches the core at edge ring_edge + 2 at the earliest
+    if (start_choice == 0)
+      start_edge = 2;
+    else if (start_choice == 1)
+      start_edge = ring_edge + 2;
+    else
+      start_edge = $urandom_range(2, ring_edge + 2);
+    start_time = first_edge + (start_edge - 1) * period + 1.0;
+
+    core_rst_n = 1'b1;
+    block_running = 1'b0;
+    block_idle = 1'b0;
+    reg_model_reset();
+    forget_period();
+    fork
+      begin
+        #(ring_release - core_release);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        #(start_time - core_release);
+        push_random_frame(16);
+      end
+    join
+    ring_wait_clocks(24);
+    rx_drain();
+    core_wait(LATENCY + 8);
+    step = $sformatf("both resets, ring released %0.1f ns after the core, frame start taken %0.1f ns after the core",
+                     ring_release - core_release, start_time - 1.0 + period - core_release);
+
+    expect_read(FRAME_COUNT, 8'h01, "frame start taken between the releases");
+    expect_read(UPDATE, 8'h00, "UPDATE after both resets");
+    expect_read(STATUS, 8'h00, "STATUS after both resets");
+
+    value = 8'd64 ^ 8'($urandom_range(1, 255));
+    dut_write(16'h0020, value);
+    expect_read(16'h0020, value, "write after both resets");
+    read_status(status);
+    if (status[1])
+      fail("a write after both resets was rejected (STATUS bit 1)");
+    dut_write(16'h0020, 8'd64);
+
+    write_table_set(1);
+    expect_read(WIDTH, 8'd1, "table set written after both resets");
+    expect_read(16'h0113, 8'(knot_decode[1][9] >> 8), "table set written after both resets");
+    dut_write(UPDATE, 8'h01);
+    expect_read(UPDATE, 8'h01, "update written after a frame start, pending until the next one");
+    table_new = 1;
+    table_allowed = 3;
+    generator_start();
+    wait_update_clear("update after both resets");
+    wait_table_frames(3);
+    if (single_set(table_last) != 1)
+      fail($sformatf("frames after the update match configurations %b, not the written set 1", 3'(table_last)));
+    read_status(status);
+    if (status[1])
+      fail("STATUS write-rejected bit set by the writes after both resets");
+    generator_stop();
+    measure_on = 1'b0;
+    if (front_clocks != valid_input_clocks)
+      fail($sformatf("%0d front output clocks for %0d valid input clocks", front_clocks, valid_input_clocks));
+  endtask
+
+  task automatic test_reset_late_ring();
+    real delays [12] = '{4.0, 9.0, 15.0, 22.0, 30.0, 45.0, 60.0, 90.0, 130.0, 180.0, 240.0, 300.0};
+    power_on(200.0);
+    rx_stalls = 1'b0;
+    rx_junk = 1'b1;
+    generator_gap_min = 24;
+    generator_gap_max = 30;
+    foreach (delays[i]) begin
+      late_ring_round(delays[i], 1);
+      if (delays[i] >= 45.0)
+        late_ring_round(delays[i], i % 2 == 0 ? 0 : 2);
+    end
+    out_mode = OUT_FREE;
+  endtask
+
+  // frames of one peak level: each block holds a pixel at LEVEL_CODE and none above it, so the map is flat
+
+  localparam int LEVEL_CODE = 700;
+  localparam int IDLE_GAP = 1400;
+
+  int level_back = 4095;
+  logic [9:0] level_table [1024];
+  logic [9:0] level_back_code;
+
+  function automatic int scaled_level(input int linear, input int level);
+    int shift;
+    longint normal;
+    longint reciprocal;
+    longint product;
+    shift = 0;
+    while (shift < 11 && ((level << shift) & 2048) == 0)
+      shift++;
+    normal = longint'(level << shift);
+    reciprocal = (longint'(4095) << 17) / normal;
+    product = ((longint'(linear) * reciprocal) << shift) >> 17;
+    return product > 65535 ? 65535 : int'(product);
+  endfunction
+
+  // reset tables and minimum level
+  task automatic build_level();
+    level_back = decode_level(0, LEVEL_CODE) >> 4;
+    if (level_back < 32)
+      level_back = 32;
+    for (int code = 0; code < 1024; code++)
+      level_table[code] = 10'(front_code(0, scaled_level(decode_level(0, code), level_back)));
+    level_back_code = 10'(back_code(0, level_back));
+  endtask
+
+  function automatic pixels_t level_front(input pixels_t pixels);
+    pixels_t value;
+    for (int channel = 0; channel < 3 * LANES; channel++)
+      value[10*channel +: 10] = level_table[pixels[10*channel +: 10]];
+    return value;
+  endfunction
+
+  task automatic push_level_frame(input int width, input int height);
+    word_t word;
+    int line_clocks;
+    int block_clocks;
+    line_clocks = 32 * width / LANES;
+    block_clocks = 32 / LANES;
+    for (int i = 0; i < line_clocks * height; i++) begin
+      word = '0;
+      word[PIXEL_BITS] = i == 0;
+      for (int channel = 0; channel < 3 * LANES; channel++)
+        word[10*channel +: 10] = 10'($urandom_range(0, LEVEL_CODE));
+      if ((i % line_clocks) % block_clocks == 0 && (i / line_clocks) % 32 == 0)
+        word[29:20] = 10'(LEVEL_CODE);
+      push_word(word, 1'b0, 1'b0);
+    end
+  endtask
+
+  // each front frame is classed as safe (bit 0) or the flat map's (bit 1) by its pixels
+  bit level_on = 0;
+  bit level_open = 0;
+  int level_count = 0;
+  bit level_safe = 0;
+  bit level_normal = 0;
+  bit level_mv_before = 0;
+  longint level_last_valid = 0;
+  longint level_mv_fall = -1;
+  longint level_mv_rise = -1;
+  int level_frames = 0;
+  longint level_in_start [$];
+  longint level_in_gap [$];
+  longint level_out_start [$];
+  int level_out_clocks [$];
+  int level_out_kind [$];
+
+  task automatic level_close();
+    if (level_open) begin
+      level_out_clocks.push_back(level_count);
+      level_out_kind.push_back(int'({level_normal, level_safe}));
+    end
+    level_open = 1'b0;
+  endtask
+
+  always @(negedge core_clk) begin
+    pixels_t source;
+    if (level_on) begin
+      if (rx_valid && rx_frame_start) begin
+        level_frames++;
+        level_in_start.push_back(core_cycle);
+        level_in_gap.push_back(core_cycle - level_last_valid);
+      end
+      if (rx_valid)
+        level_last_valid = core_cycle;
+      if (level_mv_before && !mv_ready)
+        level_mv_fall = core_cycle;
+      if (!level_mv_before && mv_ready)
+        level_mv_rise = core_cycle;
+      if (front_valid && front_frame_start) begin
+        level_close();
+        level_open = 1'b1;
+        level_count = 0;
+        level_safe = 1'b1;
+        level_normal = 1'b1;
+        level_out_start.push_back(core_cycle);
+      end
+      if (front_valid && !level_open)
+        fail("front output before any front frame start");
+      else if (front_valid) begin
+        source = input_pixels[int'((core_cycle + 64 - (LATENCY - 1)) % 64)];
+        if (front_pixel != table_front(0, source) || back_pixel != back_full[0])
+          level_safe = 1'b0;
+        if (front_pixel != level_front(source) || back_pixel != level_back_code)
+          level_normal = 1'b0;
+        level_count++;
+      end
+    end
+    level_mv_before = mv_ready;
+  end
+
+  function automatic string kind_name(input int kind);
+    if (kind == 1)
+      return "a safe frame";
+    if (kind == 2)
+      return "a normal frame";
+    if (kind == 3)
+      return "a normal or safe frame";
+    return "neither a safe frame nor one of the map";
+  endfunction
+
+  // allowed[f] is the kind that the rule gives input frame f of the round
+  task automatic level_round_check(input int allowed [$], input int frame_clocks, input string what);
+    int matched;
+    int found;
+    level_close();
+    if (level_in_start.size() != allowed.size())
+      fail($sformatf("%s: %0d frame starts driven, the bench meant %0d", what, level_in_start.size(), allowed.size()));
+    matched = 0;
+    foreach (level_in_start[f]) begin
+      found = -1;
+      foreach (level_out_start[o])
+        if (level_out_start[o] == level_in_start[f] + LATENCY - 1)
+          found = o;
+      if (found < 0)
+        fail($sformatf("%s: the frame starting %0d clocks after the last valid clock gave no front output",
+                       what, level_in_gap[f]));
+      else begin
+        matched++;
+        if (level_out_clocks[found] != frame_clocks)
+          fail($sformatf("%s: the frame starting %0d clocks after the last valid clock gave %0d front clocks for %0d valid input clocks",
+                         what, level_in_gap[f], level_out_clocks[found], frame_clocks));
+        else if (f < allowed.size() && (level_out_kind[found] & allowed[f]) == 0)
+          fail($sformatf("%s: the frame starting %0d clocks after the last valid clock is %s, the rule gives %s",
+                         what, level_in_gap[f], kind_name(level_out_kind[found]), kind_name(allowed[f])));
+      end
+    end
+    if (matched != level_out_start.size())
+      fail($sformatf("%s: %0d front frames for %0d matched frame starts", what, level_out_start.size(), matched));
+    level_in_start.delete();
+    level_in_gap.delete();
+    level_out_start.delete();
+    level_out_clocks.delete();
+    level_out_kind.delete();
+  endtask
+
+  // gaps are clocks from the previous frame's last valid clock to the frame start, the first one long enough for idle
+  task automatic edge_lead(input int width, input int height, input int gaps [$]);
+    foreach (gaps[i]) begin
+      push_invalid(gaps[i] - 1);
+      push_level_frame(width, height);
+    end
+  endtask
+
+  // a round without a frame start after the lead gives the clock at which idle is declared
+  task automatic edge_calibrate(input int width, input int height, input int gaps [$], input int kinds [$],
+                                input int period, output int idle_offset, input string what);
+    logic [7:0] status;
+    int frame_clocks;
+    frame_clocks = 32 * width / LANES * height;
+    edge_lead(width, height, gaps);
+    push_invalid(period + 1200);
+    while (rx_queue.size() > 400)
+      core_tick();
+    idle_offset = int'(level_mv_fall - level_last_valid);
+    if (level_mv_fall < level_last_valid || level_mv_rise > level_mv_fall || mv_ready)
+      fail($sformatf("%s: mv_ready not low %0d clocks after the last valid clock", what,
+                     core_cycle - level_last_valid));
+    else if (idle_offset + 1 < period)
+      fail($sformatf("%s: idle declared %0d clocks after the last valid clock, within the frame period of %0d",
+                     what, idle_offset, period));
+    read_status(status);
+    if (!status[0])
+      fail($sformatf("%s: STATUS idle bit clear %0d clocks after the last valid clock", what,
+                     core_cycle - level_last_valid));
+    rx_drain();
+    core_wait(LATENCY + 8);
+    level_round_check(kinds, frame_clocks, what);
+  endtask
+
+  // a test frame after the lead at every gap from first to last, judged against the clock at which idle is declared
+  task automatic edge_sweep(input int width, input int height, input int gaps [$], input int kinds [$],
+                            input int first, input int last, input int idle_offset, input int pass_end,
+                            input string what);
+    int frame_clocks;
+    int kind;
+    int allowed [$];
+    frame_clocks = 32 * width / LANES * height;
+    for (int gap = first; gap <= last; gap++) begin
+      // one clock either side of the idle clock may go either way
+      if (gap >= idle_offset + 2)
+        kind = 1;
+      else if (gap < idle_offset && gap >= pass_end)
+        kind = 2;
+      else
+        kind = 3;
+      allowed = kinds;
+      allowed.push_back(kind);
+      edge_lead(width, height, gaps);
+      push_invalid(gap - 1);
+      push_level_frame(width, height);
+      rx_drain();
+      core_wait(LATENCY + 8);
+      level_round_check(allowed, frame_clocks, $sformatf("%s, test frame %0d clocks after the last valid clock", what, gap));
+    end
+  endtask
+
+  task automatic test_idle_edge();
+    int gaps [$];
+    int kinds [$];
+    int idle_offset;
+    int period;
+    int bound;
+    power_on(200.0);
+    rx_stalls = 1'b0;
+    rx_junk = 1'b1;
+    out_mode = OUT_FREE;
+    mv_enable = 1'b0;
+    build_level();
+    dut_write(WIDTH, 8'd2);
+    dut_write(HEIGHT, 8'd2);
+    dut_write(16'h0012, 8'd0);
+    dut_write(UPDATE, 8'h01);
+    wait_update_clear("geometry of the idle test");
+    reg_file[WIDTH] = 8'd2;
+    reg_file[HEIGHT] = 8'd2;
+    reg_file[16'h0012] = 8'd0;
+    level_on = 1'b1;
+    level_last_valid = core_cycle;
+
+    // frames of 32 clocks with a 600-clock blank, so the frame period is 632
+    step = "idle edge, frame period 632";
+    period = 632;
+    bound = pass_bound(2, 2);
+    gaps = '{IDLE_GAP, 601, 601, 601};
+    kinds = '{3, 2, 2, 2};
+    edge_calibrate(2, 2, gaps, kinds, period, idle_offset, "frame period 632, no frame start after the blank");
+    edge_calibrate(2, 2, gaps, kinds, period, idle_offset, "frame period 632, no frame start after the blank");
+    edge_sweep(2, 2, gaps, kinds, period - 2, idle_offset + 6, idle_offset, bound, "frame period 632");
+
+    // an overrun frame 40 clocks after a pooled frame and the next frame 12 clocks after it give a period of 43,
+    // shorter than the passes that follow the last frame
+    step = "idle edge, frame period 43 with the passes running";
+    period = 43;
+    gaps = '{IDLE_GAP, 40, 12};
+    kinds = '{3, 3, 3};
+    edge_calibrate(2, 2, gaps, kinds, period, idle_offset, "frame period 43, no frame start after the blank");
+    if (idle_offset < period + 30)
+      fail($sformatf("bench setup: idle declared %0d clocks after the last valid clock, so the passes did not outlast the period of %0d",
+                     idle_offset, period));
+    edge_sweep(2, 2, gaps, kinds, period - 2, idle_offset + 6, idle_offset, bound, "frame period 43");
+
+    level_on = 1'b0;
+    out_mode = OUT_FREE;
+    step = "idle edge, counts";
+    expect_read(FRAME_COUNT, 8'(level_frames), "every frame start of the idle-edge rounds taken");
+    expect_read(GEOMETRY_ERRORS, 8'h00, "no frame of the idle-edge rounds cut short or followed by surplus clocks");
+  endtask
+
+  // a core reset while a write is served, and a ring reset in the clock of a shadow load
+
+  // the write's data byte is registered at write_served_time, and the phases cover that ring clock and the next
+  task automatic cross_core_reset(input int round);
+    real phases [12] = '{1.0, 4.5, 8.0, 11.5, 15.0, 18.5, 22.0, 25.5, 29.0, 32.5, 36.0, 55.0};
+    logic [15:0] address;
+    logic [7:0] previous;
+    logic [7:0] written;
+    logic [7:0] value;
+    logic [7:0] status;
+    int knot;
+    int served;
+    int tag;
+    knot = (5 * round + 2) % 17;
+    address = 16'(DECODE_KNOT + 2 * knot + round % 2);
+    previous = round % 2 ? 8'(knot_decode[1][knot] >> 8) : 8'(knot_decode[1][knot]);
+    written = ~previous;
+    step = $sformatf("core reset %0.1f ns into the write of %h", phases[round], address);
+    for (int k = 0; k <= 16; k++) begin
+      knot_decode[2][k] = knot_decode[1][k];
+      knot_front[2][k] = knot_front[1][k];
+      knot_back[2][k] = knot_back[1][k];
+    end
+    if (round % 2)
+      knot_decode[2][knot][15:8] = written;
+    else
+      knot_decode[2][knot][7:0] = written;
+    build_set(2);
+
+    generator_stop();
+    served = write_served_count;
+    ring_send(header(1'b1, 1), address, written, 4, tag);
+    while (write_served_count == served)
+      #(1.0);
+    #(write_served_time + phases[round] - $realtime);
+    core_rst_n = 1'b0;
+    table_close();
+    #(RESET_MIN_NS + 40.0);
+    core_rst_n = 1'b1;
+    block_running = 1'b0;
+    block_idle = 1'b0;
+    forget_period();
+    ring_wait(tag);
+    ring_wait_clocks(24);
+
+    dut_read(address, value);
+    read_status(status);
+    if (value === previous) begin
+      if (!status[1])
+        fail($sformatf("write of %h to %h neither stored nor reported in STATUS bit 1", written, address));
+    end else if (value === written) begin
+      if (status[1])
+        fail($sformatf("write of %h to %h stored and also reported as rejected", written, address));
+      knot_decode[1][knot] = knot_decode[2][knot];
+      build_set(1);
+    end else
+      fail($sformatf("write of %h over %h at %h left %h", written, previous, address, value));
+    if (status[1])
+      clear_rejected();
+    expect_read(UPDATE, 8'h00, "first load after a core reset");
+
+    // the core loaded the file at once after the release, so the frames use what the file holds
+    table_old = 1;
+    table_new = 1;
+    table_allowed = 2;
+    generator_start();
+    wait_table_frames(3);
+    if (table_last != 2)
+      fail($sformatf("frames after the core reset match configurations %b, not the file's", 3'(table_last)));
+  endtask
+
+  // the load is taken in the clock of the first frame start at the port after the request has crossed,
+  // and most phases fall before that clock's edge, where the frame start at the port holds the load enable high
+  task automatic cross_ring_reset(input int round, inout int current);
+    real phases [10] = '{0.3, 0.8, 1.3, 1.8, 2.3, 2.8, 3.3, 3.7, 4.6, 6.5};
+    logic [7:0] status;
+    real served_time;
+    int served;
+    int tag;
+    int other;
+    int now_set;
+    other = current == 1 ? 2 : 1;
+    step = $sformatf("ring reset %0.1f ns into the clock of a shadow load", phases[round]);
+    write_table_set(other);
+    table_old = current;
+    table_new = other;
+    table_allowed = (1 << current) | (1 << other);
+
+    // the write goes out just after a frame start, so the next one is a frame period away
+    wait (!(rx_valid && rx_frame_start));
+    wait (rx_valid && rx_frame_start);
+    served = update_served_count;
+    ring_send(header(1'b1, 1), UPDATE, 8'h01, 4, tag);
+    while (update_served_count == served)
+      #(1.0);
+    served_time = update_served_time;
+    wait (!(rx_valid && rx_frame_start));
+    wait (rx_valid && rx_frame_start);
+    if ($realtime < served_time + 2.0 * 2.0 * RING_HALF_NS + 4.0 * core_period_ns)
+      fail($sformatf("bench setup: frame start %0.1f ns after the UPDATE write, before its request has crossed",
+                     $realtime - served_time));
+    #(phases[round]);
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS + 40.0);
+    ring_rst_n = 1'b1;
+    ring_wait(tag);
+    ring_wait_clocks(12);
+
+    for (int a = 0; a < 512; a++)
+      reg_file[a] = reg_reset(16'(a));
+    expect_read(CONTROL, 8'h01, "register file after a ring reset");
+    expect_read(16'h0109, reg_reset(16'h0109), "register file after a ring reset");
+    expect_read(UPDATE, 8'h00, "no update pending after a ring reset");
+    read_status(status);
+    if (status != 8'h00)
+      fail($sformatf("STATUS %h after a ring reset with the video running", status));
+    wait_table_frames(3);
+    now_set = single_set(table_last);
+    if (now_set != current && now_set != other)
+      fail($sformatf("frames after the ring reset match configurations %b (before %0d, loading %0d)",
+                     3'(table_last), current, other));
+    else
+      current = now_set;
+    table_old = current;
+    table_new = current;
+    table_allowed = 1 << current;
+  endtask
+
+  task automatic test_reset_cross();
+    int current;
+    power_on(200.0);
+    rx_stalls = 1'b0;
+    rx_junk = 1'b1;
+    out_mode = OUT_FREE;
+    generator_gap_min = 24;
+    generator_gap_max = 30;
+    build_tables();
+    write_table_set(1);
+    dut_write(UPDATE, 8'h01);
+    wait_update_clear("load of the reset-crossing test");
+    out_mode = OUT_TABLE;
+    table_open = 1'b0;
+    table_old = 1;
+    table_new = 1;
+    table_allowed = 2;
+    generator_start();
+    wait_table_frames(2);
+    for (int round = 0; round < 12; round++)
+      cross_core_reset(round);
+
+    // frames 120 clocks apart, so that an update written after one frame start waits for the next
+    step = "load before the ring resets";
+    generator_stop();
+    build_tables();
+    write_table_set(1);
+    dut_write(UPDATE, 8'h01);
+    table_allowed = 3;
+    generator_gap_min = 100;
+    generator_gap_max = 104;
+    generator_start();
+    wait_update_clear("load before the ring resets");
+    wait_table_frames(3);
+    table_old = 1;
+    table_new = 1;
+    table_allowed = 2;
+    current = 1;
+    for (int round = 0; round < 10; round++)
+      cross_ring_reset(round, current);
+    generator_stop();
+    out_mode = OUT_FREE;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload", "idle", "mv_edges", "overrun", "geometry", "levels", "update", "lanes2", "map_rows",
@@ -2321,6 +2926,9 @@ module lde_bench #(
       "reset_ring": test_reset_ring();
       "reset_min": test_reset_min();
       "ring": test_ring();
+      "reset_late_ring": test_reset_late_ring();
+      "idle_edge": test_idle_edge();
+      "reset_cross": test_reset_cross();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
