@@ -58,7 +58,7 @@
  import os
  import shutil
  import sys
-@@ -426,6 +427,266 @@
+@@ -537,6 +538,266 @@
      return lanes, frames
  
  
@@ -325,7 +325,7 @@
  CASES = {
      'workload': case_workload,
      'reset_frames': case_reset_frames,
-@@ -437,10 +698,12 @@
+@@ -550,10 +811,12 @@
      'update': case_update,
      'lanes2': case_lanes2,
      'map_rows': case_map_rows,
@@ -338,7 +338,7 @@
  }
  
  
-@@ -560,14 +823,27 @@
+@@ -687,14 +950,27 @@
     * - ``update``
       - Attack, release, hold, threshold, blur and table changes between frames, a
         saturating blur, a write taken without ``UPDATE``, a write rejected while an

@@ -1,4 +1,3 @@
-diff -ru a/rtl/lde.sv b/rtl/lde.sv
 --- a/rtl/lde.sv
 +++ b/rtl/lde.sv
 @@ -56,6 +56,7 @@
@@ -9,7 +8,7 @@ diff -ru a/rtl/lde.sv b/rtl/lde.sv
    logic [4:0][7:0] blur;
    logic [11:0] min_level;
    logic [KNOTS-1:0][15:0] decode_knot;
-@@ -186,6 +187,7 @@
+@@ -185,6 +186,7 @@
      .release_rate(release_rate),
      .hold(hold),
      .cut_threshold(cut_threshold),
@@ -17,7 +16,7 @@ diff -ru a/rtl/lde.sv b/rtl/lde.sv
      .blur(blur),
      .min_level(min_level),
      .decode_knot(decode_knot),
-@@ -222,6 +224,7 @@
+@@ -221,6 +223,7 @@
      .release_rate(release_rate),
      .hold(hold),
      .cut_threshold(cut_threshold),
@@ -25,7 +24,6 @@ diff -ru a/rtl/lde.sv b/rtl/lde.sv
      .blur(blur),
      .min_level(min_level),
      .decode_knot(decode_knot),
-diff -ru a/rtl/lde_filter.sv b/rtl/lde_filter.sv
 --- a/rtl/lde_filter.sv
 +++ b/rtl/lde_filter.sv
 @@ -10,6 +10,7 @@
@@ -69,10 +67,9 @@ diff -ru a/rtl/lde_filter.sv b/rtl/lde_filter.sv
        level_next = f9_pooled;
        hold_next = 4'd0;
      end else if (f9_attack) begin
-diff -ru a/rtl/lde_map_engine.sv b/rtl/lde_map_engine.sv
 --- a/rtl/lde_map_engine.sv
 +++ b/rtl/lde_map_engine.sv
-@@ -65,6 +65,7 @@
+@@ -64,6 +64,7 @@
    logic [7:0]      pass_release;
    logic [3:0]      pass_hold;
    logic [11:0]     pass_threshold;
@@ -80,7 +77,7 @@ diff -ru a/rtl/lde_map_engine.sv b/rtl/lde_map_engine.sv
    logic [4:0][7:0] pass_blur;
    logic [13:0]     pass_blocks;
    logic [12:0]     pass_words;
-@@ -78,6 +79,7 @@
+@@ -77,6 +78,7 @@
        pass_release <= '0;
        pass_hold <= '0;
        pass_threshold <= '0;
@@ -88,7 +85,7 @@ diff -ru a/rtl/lde_map_engine.sv b/rtl/lde_map_engine.sv
        pass_blur <= '0;
      end else if (pool_done) begin
        pass_width <= cfg.width;
-@@ -87,6 +89,7 @@
+@@ -86,6 +88,7 @@
        pass_release <= cfg.release_rate;
        pass_hold <= cfg.hold;
        pass_threshold <= cfg.cut_threshold;
@@ -96,7 +93,7 @@ diff -ru a/rtl/lde_map_engine.sv b/rtl/lde_map_engine.sv
        pass_blur <= cfg.blur;
      end
    end
-@@ -337,6 +340,7 @@
+@@ -343,6 +346,7 @@
      .attack(pass_attack),
      .release_rate(pass_release),
      .hold(pass_hold),
@@ -104,7 +101,6 @@ diff -ru a/rtl/lde_map_engine.sv b/rtl/lde_map_engine.sv
      .scene_cut(scene_cut),
      .field_used(field_used),
      .done(filter_done),
-diff -ru a/rtl/lde_pkg.sv b/rtl/lde_pkg.sv
 --- a/rtl/lde_pkg.sv
 +++ b/rtl/lde_pkg.sv
 @@ -14,6 +14,7 @@
@@ -115,7 +111,6 @@ diff -ru a/rtl/lde_pkg.sv b/rtl/lde_pkg.sv
      logic [6:0] width;
      logic [11:0] height;
      logic [6:0] rows;
-diff -ru a/rtl/lde_regfile.sv b/rtl/lde_regfile.sv
 --- a/rtl/lde_regfile.sv
 +++ b/rtl/lde_regfile.sv
 @@ -25,6 +25,7 @@
@@ -126,7 +121,7 @@ diff -ru a/rtl/lde_regfile.sv b/rtl/lde_regfile.sv
    output logic [4:0][7:0] blur,
    output logic [11:0] min_level,
    output logic [KNOTS-1:0][15:0] decode_knot,
-@@ -130,6 +131,7 @@
+@@ -136,6 +137,7 @@
        release_rate <= 8'd16;
        hold <= 4'd4;
        cut_threshold <= 12'd256;
@@ -134,7 +129,7 @@ diff -ru a/rtl/lde_regfile.sv b/rtl/lde_regfile.sv
        blur <= {8'd4, 8'd14, 8'd30, 8'd50, 8'd60};
        min_level <= 12'd32;
      end else if (store & (page == 8'h00)) begin
-@@ -143,6 +145,8 @@
+@@ -149,6 +151,8 @@
          8'h22: hold <= access_data[3:0];
          8'h23: cut_threshold[7:0] <= access_data;
          8'h24: cut_threshold[11:8] <= access_data[3:0];
@@ -143,7 +138,7 @@ diff -ru a/rtl/lde_regfile.sv b/rtl/lde_regfile.sv
          8'h30: blur[0] <= access_data;
          8'h31: blur[1] <= access_data;
          8'h32: blur[2] <= access_data;
-@@ -207,6 +211,8 @@
+@@ -213,6 +217,8 @@
          8'h22: read_data = {4'h0, hold};
          8'h23: read_data = cut_threshold[7:0];
          8'h24: read_data = {4'h0, cut_threshold[11:8]};
@@ -152,7 +147,6 @@ diff -ru a/rtl/lde_regfile.sv b/rtl/lde_regfile.sv
          8'h30: read_data = blur[0];
          8'h31: read_data = blur[1];
          8'h32: read_data = blur[2];
-diff -ru a/rtl/lde_shadow.sv b/rtl/lde_shadow.sv
 --- a/rtl/lde_shadow.sv
 +++ b/rtl/lde_shadow.sv
 @@ -10,6 +10,7 @@
