@@ -46,3 +46,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 044,4169c91,release,0.083,0,0.091,,0,1864800,113659,"release 1.2: clean make signoff of both revisions from a fresh clone, 85 minutes, exit 0: base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed; final DEFs e3b0e1df (base) and 57372143 (fast attack), run 042's; CI on the same commit 25 passed in 8 minutes"
 045,4169c91,drc,,,,,0,,,"the kit's extra DRC rules on base 1.2's release layout (run 044's clone), alone on the machine: main deck and all six extra decks 0 markers; PASS drc in 5353 s"
 046,4169c91,drc,,,,,0,,,"the kit's extra DRC rules on the fast attack's release 1.2 layout (run 044's clone), alone on the machine: main deck and all six extra decks 0 markers; PASS drc"
+047,d0b0821,signoff,0.169,0,0.055,,0,1866600,,"mended RTL (five faults), first base build and whole signoff run: SIGNOFF FAIL only in rebuilt (views) and record; power 102.99 mW; 95326 synthesized cells; the metal-only fast attack on it first looped in the netlist patch (mended in 3b55fe6), then failed the spare check on the filter pool's AOI21 (pool resized in 815ccdc)"
