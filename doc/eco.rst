@@ -67,7 +67,9 @@ No tool computes a functional patch, so the ECO stage derives it from the ECO RT
 4. For each changed register, a small ECO cone whose patterns equal a base net when the
    new registers are held at 0 or 1 takes that net's place. Otherwise the register's
    whole fan-in cone is copied, stopping at taken nets, registers and ports. New
-   registers get their cones copied the same way.
+   registers get their cones copied the same way. A base net in the logic after a load
+   that step 4 moves is never taken for an ECO net, since the move changes its function
+   and a copy fed from it can close a loop through the move.
 5. Gates of the base that no longer drive anything are removed by the placement ECO. In
    the metal-only patch (``--spares``) they keep their cells and their inputs on their nets;
    only an output net that no cell reads any more is cut.
@@ -83,7 +85,7 @@ No tool computes a functional patch, so the ECO stage derives it from the ECO RT
    and output port that a changed net reaches is proved equal to the ECO netlist's by the
    same solver. A step-4 join whose ends are refuted is dropped and the patch is made
    again; an end that stays unproved, or whose proof runs out of its conflict budget,
-   stops the stage. The ring node's data register is left to the readback below, and is
+   stops the stage, and so does a combinational loop in a proved cone. The ring node's data register is left to the readback below, and is
    proved by the sign-off's equivalence check with the rest.
 
 Synthesis rebuilds the whole register-file read multiplexer around the two new
