@@ -113,7 +113,8 @@ def main():
         if mode == arguments.mode[0].split("=", 1)[0]:
             if "unconstrained_endpoints" not in values:
                 failures.append(f"{mode}: no figure unconstrained_endpoints in {log_path}")
-            print(f"{mode}: unconstrained endpoints: {values.get('unconstrained_endpoints', [['?']])[0][0]}")
+            print(f"{mode}: unconstrained endpoints: {values.get('unconstrained_endpoints', [['?']])[0][0]}, "
+                  f"data pins timed by a maximum delay alone: {values.get('max_delay_endpoints', [['?']])[0][0]}")
         slacks = values.get("slack", [])
         if len(slacks) != len(CORNERS):
             failures.append(f"{mode}: slack missing for some corner")

@@ -103,6 +103,7 @@ if {$::env(MODE) eq "func"} {
   with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
   set count 0
   set held 0
+  set bounded 0
   foreach line [split $unconstrained "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning*" $name]} continue
@@ -113,11 +114,21 @@ if {$::env(MODE) eq "func"} {
         continue
       }
     }
+    # the timer lists a data pin that only an unclocked input reaches, such as the first stage of a reset's
+    # synchronizer in the other domain, though a set_max_delay times it; such a pin counts when that path is met
+    if {[regexp {/D$} $name]} {
+      with_output_to_variable path { report_checks -to [get_pins $name] -format full }
+      if {[regexp {\mmax_delay\M} $path] && [string match "*(MET)*" $path]} {
+        incr bounded
+        continue
+      }
+    }
     incr count
     if {$count <= 20} { result unconstrained $name }
   }
   result unconstrained_endpoints $count
   result held_scan_inputs $held
+  result max_delay_endpoints $bounded
 }
 
 # slack by corner
