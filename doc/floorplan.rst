@@ -108,7 +108,7 @@ clock gate starts a branch of its own. Sinks are clustered up to eight to a leaf
 (``CTS_CLUSTER_SIZE`` in ``flow/config.mk``), Liberty's fanout limit, and the tree is built to
 a slew of 150 ps at the slow corner (``CTS_MAX_SLEW``), the sign-off's clock-pin limit at the
 typical corner. After the tree, ``flow/post_cts.tcl`` gives a leaf the next larger cell only
-where one of its sinks still sees more than that slew (1 leaf in base 1.2). No leaf is kept
+where one of its sinks still sees more than that slew (2 leaves in base 1.3). No leaf is kept
 below the limit for a later change: a functional ECO adds no sink and no scan link, and each
 of its new registers takes an unused spare flop of its branch (the specification's "Clock
 tree"). ``make check-reserve`` counts leaves and sinks on the routed layout and fails on a
@@ -116,7 +116,7 @@ leaf over the limit; ``make eco-check-fallback`` holds the placement ECO to the 
 
 Inferred clock gates take up to eight registers each, so that a gate drives its registers
 as a leaf does. The insertion budget of each gate level follows from the cap of 3.0 ns at
-the slow corner and the measured parts (own insertion check, base 1.2, run 042):
+the slow corner and the measured parts (own insertion check, base 1.3, run 048):
 
 .. list-table:: Insertion delay by gate level, slow corner
    :header-rows: 1
@@ -130,36 +130,36 @@ the slow corner and the measured parts (own insertion check, base 1.2, run 042):
      - 67
      - 
      - 
-     - 1.857, 1.897 ns
+     - 1.706, 1.768 ns
    * - Root gate, its branch
-     - 9,917
+     - 9,918
      - 0.013 ns
-     - 0.173 ns
-     - 1.917, 2.059 ns
-   * - Inferred gates below the root gate (428 gates)
-     - 3,191
-     - 1.390 to 1.778 ns (mean 1.585)
-     - 0.140 to 0.205 ns
-     - 1.937, 2.167 ns
+     - 0.169 ns
+     - 1.721, 1.836 ns
+   * - Inferred gates below the root gate (426 gates)
+     - 3,205
+     - 1.159 to 1.607 ns for all 430 inferred gates (mean 1.417)
+     - 0.137 to 0.233 ns
+     - 1.764, 1.922 ns
    * - Inferred gates on ``core_clk`` (4 gates)
      - 30
      - 
      - 
-     - 1.983, 2.005 ns
+     - 1.806, 1.819 ns
    * - Shadow gate, its branch
      - 808
-     - 0.505 ns
-     - 0.243 ns
-     - 1.991, 2.113 ns
+     - 0.618 ns
+     - 0.180 ns
+     - 1.817, 1.875 ns
    * - ``ring_clk``
      - 905
      - 
      - 
-     - 1.346, 1.382 ns
+     - 0.987, 1.030 ns
 
 The tree builder puts an inferred gate where a leaf would stand, and balances its clock pin
 earlier by about its own delay, so that its registers arrive with the root gate's others
-(1.937 against 1.917 ns mean). That leaves 0.83 ns of the cap above the worst sink. A gate
+(1.764 against 1.721 ns mean). That leaves 1.08 ns of the cap above the worst sink. A gate
 placed among its registers with a subtree of its own would add its delay and three or four
 levels of about 0.3 ns each to the branch, or about 1.2 ns, and break the cap, and balancing
 the other branches to it would move the mean arrival that the port budgets and the root and
@@ -356,7 +356,9 @@ frame. A measure is taken only if it saves power in both.
 Base 1.1 before any change (the release layout rebuilt from its commit with the same final
 DEF, run 043): 120.05 mW, of which 25.15 mW is the clock network, 77.08 mW the registers
 (68.67 mW of it their clock pins), 17.07 mW logic and 0.75 mW the SRAMs; internal power
-89.92 mW, switching 30.10 mW, leakage 0.03 mW.
+89.92 mW, switching 30.10 mW, leakage 0.03 mW. Base 1.3, with the RTL's five mends
+(run 048): 102.44 mW, of which 20.97 mW is the clock network, 63.58 mW the registers,
+17.13 mW logic and 0.76 mW the SRAMs.
 
 .. list-table:: Power by unit, workload and 4K frame (estimate)
    :header-rows: 1
@@ -366,51 +368,71 @@ DEF, run 043): 120.05 mW, of which 25.15 mW is the clock network, 77.08 mW the r
      - Base 1.1, 4K
      - Base 1.2, workload
      - Base 1.2, 4K
+     - Base 1.3, workload
+     - Base 1.3, 4K
    * - Four lanes
      - 73.13 mW
      - 78.70 mW
      - 72.81 mW
      - 78.39 mW
+     - 72.00 mW
+     - 77.52 mW
    * - Lanes' shared tables, line buffer, back output
      - 10.15 mW
      - 10.38 mW
      - 6.53 mW
      - 6.84 mW
+     - 6.59 mW
+     - 6.88 mW
    * - Input stage
      - 1.78 mW
      - 2.06 mW
      - 1.46 mW
      - 1.73 mW
+     - 1.49 mW
+     - 1.76 mW
    * - Map engine's own registers
      - 8.65 mW
      - 8.55 mW
      - 7.69 mW
      - 7.58 mW
+     - 7.45 mW
+     - 7.34 mW
    * - Filter, both blurs, interpolator
      - 18.05 mW
      - 18.05 mW
      - 8.16 mW
      - 8.16 mW
+     - 8.02 mW
+     - 8.01 mW
    * - Pooling
      - 4.14 mW
      - 4.26 mW
      - 2.93 mW
      - 3.34 mW
+     - 2.95 mW
+     - 3.37 mW
    * - Vector loader and the SRAMs
      - 1.54 mW
      - 1.18 mW
      - 1.46 mW
      - 1.01 mW
+     - 1.46 mW
+     - 1.02 mW
    * - Ring node, register file, shadows, idle control
      - 2.60 mW
      - 2.60 mW
      - 2.42 mW
      - 2.42 mW
+     - 2.48 mW
+     - 2.48 mW
    * - Total
      - 120.05 mW
      - 125.77 mW
      - 103.46 mW
      - 109.47 mW
+     - 102.44 mW
+     - 108.39 mW
 
 In base 1.1 only 15 inferred gates stood in the tree, all on the pixel input, because
 synthesis gave no gate to a register whose asynchronous clear it could not time. The
@@ -424,13 +446,14 @@ pins of the lanes' shared tables drew 4.28 mW. These decided the measures:
 - The tree sized for what it carries (run 039): 1.48 mW, at every clock.
 - Register enables for the map engine's idle passes (run 040): 10 mW more on the workload
   and about 11 mW in a 4K frame, not taken in release 1.2 because the mutant draw of that
-  RTL misses the bar under the locked bench.
+  RTL missed the bar under that release's bench; release 1.3 holds the RTL's five mends
+  alone.
 - Holding the operands of wide arithmetic: the logic of idle units draws under 0.2 mW in
   the power table, so nothing is held.
 - Sizing down on the routed database: no cell was resized (run 038).
 
-Base 1.2 draws 103.46 mW at sign-off (run 042), 21.75 mW of it in the clock network, 63.70
-mW in the registers and 17.25 mW in logic, and an estimated 109.47 mW in a 4K frame. The
-map engine and its passes still hold 15.4 mW of clock power while idle in a 4K frame, in
+Base 1.3 draws 102.44 mW at sign-off (run 048), 20.97 mW of it in the clock network, 63.58
+mW in the registers and 17.13 mW in logic, and an estimated 108.39 mW in a 4K frame. The
+map engine and its passes still hold 15.2 mW of clock power while idle in a 4K frame, in
 registers without an enable of their own, which the register enables of run 040 would
 take.

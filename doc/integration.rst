@@ -127,13 +127,13 @@ base layer are the same in both, so its masks can follow the base's.
 Software that never writes ``FAST_THRESHOLD`` sees no difference between the revisions
 except the readback of 0x0025 and 0x0026.
 
-In release 1.2, as in 1.1, the fast-attack revision's 37 new registers are 37 of the
+In release 1.3, as in 1.1 and 1.2, the fast-attack revision's 37 new registers are 37 of the
 base's 56 spare flops, which are sinks of the tree in both revisions, so the tree is the
 same cell for cell and no leaf of either revision drives more than Liberty's fanout limit
 of 8. The base's leaves carry up to eight sinks with none kept free; a placement ECO puts
 each new register in the place, leaf and scan link of an unused spare flop of its branch.
 
-.. list-table:: Power at the typical corner, 128 MHz, release 1.2 layouts (runs 042 and 044)
+.. list-table:: Power at the typical corner, 128 MHz, release 1.3 layouts (run 048)
    :header-rows: 1
 
    * - Revision
@@ -144,26 +144,27 @@ each new register in the place, leaf and scan link of an unused spare flop of it
      - Display off, cells
      - SRAMs at full load (estimate)
    * - Base
-     - 103.46 mW
-     - 109.5 mW
-     - 96.68 mW
-     - 1.610 mW (1.67%)
-     - 1.852 mW (1.92%)
+     - 102.44 mW
+     - 108.4 mW
+     - 95.67 mW
+     - 1.667 mW (1.74%)
+     - 1.919 mW (2.01%)
      - 1.14 mW
    * - Fast attack
-     - 103.48 mW
-     - 109.5 mW
-     - 96.70 mW
-     - 1.613 mW (1.67%)
-     - 1.855 mW (1.92%)
+     - 102.45 mW
+     - 108.4 mW
+     - 95.68 mW
+     - 1.669 mW (1.74%)
+     - 1.921 mW (2.01%)
      - 1.14 mW
 
 The sign-off figure is the whole workload run, the goal of at most 108 mW, from 120.05 mW
-(base) and 120.08 mW (fast attack) in release 1.1. The 4K-frame figure scales each unit's
-duty-dependent power from the workload's small frames to a 4K frame (the floorplan
-document's "Power"). The last four columns come from the own power check on the active part
-of the workload case and on the two idle cases; the idle limit is 15% of full load. The
-SRAMs' share rests on their Liberty tables and behavioral models and is an estimate.
+(base) and 120.08 mW (fast attack) in release 1.1 and 103.46 and 103.48 mW in release 1.2.
+The 4K-frame figure scales each unit's duty-dependent power from the workload's small
+frames to a 4K frame (the floorplan document's "Power"). The last four columns come from
+the own power check on the active part of the workload case and on the two idle cases; the
+idle limit is 15% of full load. The SRAMs' share rests on their Liberty tables and
+behavioral models and is an estimate.
 
 Views
 -----
@@ -179,7 +180,7 @@ power, are estimates.
 
 The small views of each release are committed: ``views/base/`` and ``views/fast_attack/``
 hold the abstract LEF, the Liberty of each corner and the SDC of each mode, as ``make
-views`` and ``make eco-views`` wrote them from release 1.2's layouts. The sign-off's
+views`` and ``make eco-views`` wrote them from release 1.3's layouts. The sign-off's
 ``rebuilt`` check compares them with the views built in each ``make signoff``. The GDS,
 netlist and SPEF stay build output; the release notes in the README give the checksums of
 the GDS and netlist.
