@@ -101,8 +101,10 @@ specification's "Clock tree"). The patch's own leaf and scan link for the regist
 taken back first, behind a hold buffer as well. ``make eco-check-fallback`` holds the rule
 on the fallback's layout: no leaf over the fanout limit, and each new register in its
 spare's place, on its leaf, between the same scan input and loads, in a chain of its
-domain. It passes on base 1.2 (run 042) and fails on a copy with a register moved to a
-full leaf (run 041). In release 1.0, with a free sink kept on every leaf, a tree of eight
+domain. It passes on base 1.2 (run 042) and base 1.3 (run 050), and fails on a copy with a
+register moved to a full leaf (run 041). On base 1.3 the fallback's scan shift check fails:
+its layout has lost the first stage of the acknowledge's synchronizer, which breaks chain
+16 (run 050). In release 1.0, with a free sink kept on every leaf, a tree of eight
 sinks to a leaf had left the ring clock 9 free sinks for the ECO's 12 ring-domain
 registers (run 020), and three shadow registers on one leaf took its slew over the
 sign-off's limit (run 022).
@@ -269,5 +271,8 @@ readback taps the ring node's input through the port buffer ``input11770``, whos
 from 512 to 1,068 um (+0.697 ns), and goes through two spares that the stage takes by
 distance and not by timing, ``u_regfile.spare_a21oi_1_0`` and ``u_regfile.spare_inv_1_2``
 (+1.24 ns together). On base 1.2 the same path leaves +2.138 ns against the base's +3.497
-ns (run 042). The margin is positive at every corner, and the stage does not time its
-choice of spares.
+ns (run 042). On base 1.3 the worst is ``ring_in_data[6]`` to
+``u_ring_node.ring_out_data[5]`` at +3.322 ns against the base's +4.118 ns to
+``ring_out_data[2]`` (run 048), a path into the same register through the readback that
+was not traced cell by cell. The margin is positive at every corner, and the stage does
+not time its choice of spares.
