@@ -48,9 +48,13 @@ Netlist patch
 No tool computes a functional patch, so the ECO stage derives it from the ECO RTL
 (``eco/netlist_patch.py``):
 
-1. The ECO RTL is synthesized with the base's synthesis script, kept to the spare cells'
-   types (``SYNTH_CELLS``; ``ECO_SYNTH_CELLS`` in ``eco/eco.mk``), so that every cell that the
-   patch copies has a spare of its type.
+1. The ECO RTL is synthesized twice with the base's synthesis script: once kept to the
+   spare cells' types (``SYNTH_CELLS``; ``ECO_SYNTH_CELLS`` in ``eco/eco.mk``), so that every
+   cell that the patch copies has a spare of its type, and once onto the whole library, as
+   the base is. The patch works from the first; the sign-off's equivalence check proves the
+   layout equal to the second, whose unchanged units have the base's structure. Against
+   the first, whose multipliers are built from the spare types alone, one product bit of a
+   lane stayed undecided within the check's conflict budget on base 1.3 (run 049).
 2. Both netlists are simulated with ``scan_en`` at 0 and the same 2,048 random patterns on
    every register output and input port. The ring node's access address holds 0x0025 in
    a third of the patterns and 0x0026 in another third, since random addresses almost

@@ -20,11 +20,14 @@ ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
 ECO_SYNTH_CELLS := sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a22oi_1 \
   sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_tiehi sg13g2_tielo sg13g2_dfrbpq_1 sg13g2_slgcp_1
 ECO_LAYOUT_SCRIPT := $(if $(filter 1,$(ECO_METAL)),eco/metal_only.tcl,eco/eco_layout.tcl)
+# the netlist that the patch takes the changed cones from: for the metal-only change the ECO RTL synthesized onto
+# the spare types, for the placement ECO the whole library's netlist, which the sign-off also proves the layout to
+ECO_PATCH_NETLIST := $(if $(filter 1,$(ECO_METAL)),$(ECO_BUILD)/synth_spares.v,$(ECO_BUILD)/synth.v)
 
 .PHONY: eco-source eco-synth eco-patch eco-layout eco-final eco-gds eco-views eco-checks eco-bench
 
 eco-source: $(ECO_SRC)/design.json
-eco-synth: $(ECO_BUILD)/synth.v
+eco-synth: $(ECO_BUILD)/synth.v $(ECO_PATCH_NETLIST)
 eco-patch: $(ECO_BUILD)/edits.tcl
 eco-layout: $(ECO_BUILD)/eco.odb
 eco-final: $(ECO_BUILD)/final.def
@@ -46,11 +49,18 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source.sha
 # own and builds their enables in logic
 ECO_UNGATED := u_map.pass_fast_threshold u_map.u_filter.f9_fast u_regfile.fast_threshold
 
-# the ECO RTL, synthesized by the base's script
+# the ECO RTL, synthesized by the base's script onto the base's cells: the netlist that the sign-off proves the
+# layout equal to, whose unchanged units have the base's structure
 $(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/lde_synth.sdc eco/eco.mk
-	SYNTH_CELLS="$(if $(filter 1,$(ECO_METAL)),$(ECO_SYNTH_CELLS))" SYNTH_UNGATED="$(ECO_UNGATED)" \
-	  $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
+	SYNTH_UNGATED="$(ECO_UNGATED)" $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+
+# the ECO RTL synthesized onto the spare types, from which the metal-only patch takes the changed cones
+$(ECO_BUILD)/synth_spares.v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/lde_synth.sdc \
+  eco/eco.mk
+	SYNTH_CELLS="$(ECO_SYNTH_CELLS)" SYNTH_UNGATED="$(ECO_UNGATED)" \
+	  $(SYNTH_RUN) $@ $(ECO_RTL) > $(ECO_BUILD)/synth_spares.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/synth_spares.log; exit 1; }
 
 # the base layout's netlist, fillers included, and the patch between the two
 $(ECO_BUILD)/base.v: $(BUILD)/final.def eco/write_netlist.tcl
@@ -75,9 +85,9 @@ $(ECO_BUILD)/proof_test.log: eco/test_cone_proof.py eco/cone_proof.py eco/netlis
 	$(ECO_PYTHON) eco/test_cone_proof.py > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v eco/netlist_patch.py eco/cone_proof.py \
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/base.v $(ECO_PATCH_NETLIST) eco/netlist_patch.py eco/cone_proof.py \
   $(ECO_BUILD)/proof_test.log | $(ECO_PYTHON)
-	$(ECO_PYTHON) eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_BUILD)/synth.v --liberty $(ECO_LIBERTY) \
+	$(ECO_PYTHON) eco/netlist_patch.py --base $(ECO_BUILD)/base.v --eco $(ECO_PATCH_NETLIST) --liberty $(ECO_LIBERTY) \
 	  --positions $(BUILD)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(if $(filter 1,$(ECO_METAL)),--spares) --bias u_ring_node.access_address=0x0025,0x0026 --leave u_ring_node.ring_out_data \
 	  $(foreach load,$(ECO_READBACK_LOADS),--reserve '$(load)') --tcl $@ --report $(ECO_BUILD)/patch.rpt > $(ECO_BUILD)/patch.log 2>&1 \
@@ -188,7 +198,7 @@ eco-scan-shift eco-four-state eco-power: $(ECO_BUILD)/final.def
 
 # the metal-only layout's spare flops are checked under the names of the registers that they hold
 eco-equivalence: $(ECO_BUILD)/final.def
-	python3 eco/spare_names.py $(ECO_BUILD)/patch.rpt $(ECO_BUILD)/synth.v > $(ECO_BUILD)/spare_names.txt
+	python3 eco/spare_names.py $(ECO_BUILD)/patch.rpt $(ECO_PATCH_NETLIST) > $(ECO_BUILD)/spare_names.txt
 	$(MAKE) --no-print-directory equivalence GATES_DESIGN=$(ECO_BUILD)/final.def EQUIV_DESIGN_JSON=$(ECO_SRC)/design.json \
 	  EQUIV_SYNTH=$(BUILD)/synth.v EQUIV_WORK=$(ECO_BUILD)/equivalence \
 	  EQUIV_STAGES_JSON=design.json EQUIV_RENAMES=$(abspath $(ECO_BUILD)/spare_names.txt)
