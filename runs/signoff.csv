@@ -32,6 +32,6 @@ lde-eco,max_delays_ns,7.8
 lde-eco,period_ns,7.8125
 lde-eco,power_mw,102.454
 lde-eco,setup_slack_ns,0.095269
-lde-eco,synth_cells,106103
+lde-eco,synth_cells,95451
 lde-eco,timed_endpoints,68595
 lde-eco,wire_length_um,6.70033e+06
