@@ -218,7 +218,7 @@ signoff-base: $(BUILD)/final.gds
 
 signoff-eco: $(BUILD)/final.gds
 	status=0; \
-	$(MAKE) --no-print-directory eco-gds eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-gds eco-views || status=1; \
 	signoff run signoff/lde_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
