@@ -51,3 +51,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 050,fb5b168,eco-placed,0.096,0,0.060,,,1854800,,"the fallback placement ECO on base 1.3: frozen, slack, electrical and leaf checks pass, 208 cells added or moved and 420 removed; scan shift FAILS, chain 16 broken after u_regfile.attack[0] (u_regfile.u_status_sync.capture[26] missing from the layout); not traced, not shipped"
 049,3cf5f8e,signoff,0.095,0,0.060,,0,1856500,,"release run of commit 3cf5f8e (clean clone, 198 minutes): base SIGNOFF PASS (31 passed) and every own check passed; fast attack SIGNOFF FAIL on equiv alone (one lane product bit undecided against the spare-type synthesis), every own check passed; equiv passed against the whole-library synthesis of efce894 (115 s)"
 052,3cf5f8e,drc,,,,,0,,,"the kit's extra DRC rules on base 1.3's layout (run 049's clone, final DEF as release 1.3's), beside runs 049 and 051: main deck and all six extra decks 0 markers; PASS drc in 13402 s"
+051,827e725,signoff,0.095,0,0.060,,0,1856500,,"release run of commit 827e725 (clean clone): base SIGNOFF PASS (31 passed), same DEF and figures as run 049, every own check passed; the fast attack's sign-off found no build/eco/synth.v (size, equiv) and was stopped; make signoff-eco mended in c342be9"
