@@ -22,6 +22,8 @@ only.
 
 Closed:
 
+- Base 1.3 signed off by the clean `make signoff` of commit `827e725` (run 051, SIGNOFF
+  PASS, 31 checks passed, every own check passed), on the same layout as run 049 below.
 - Base 1.3, release run of commit `3cf5f8e` (run 049): one `make signoff` from a clean
   clone, with `build/` empty and the lock beside the clone, built both revisions from the
   RTL to GDS and views, ran `signoff run --release` on each and every own check on each
@@ -62,9 +64,11 @@ Open (details under Open items):
   equivalence check alone, on one lane product bit left undecided against the ECO RTL
   synthesized onto the spare types; the check now reads the ECO RTL synthesized onto the
   whole library, and the patch still comes from the spare types (`efce894`), so the layout
-  does not change. That check passed on run 049's fast-attack layout in 115 s. The release
-  run of commit `827e725` (run 051) is under way.
-
+  does not change. That check passed on run 049's fast-attack layout in 115 s. Run 051, the
+  clean `make signoff` of `827e725`, signed off the base again on the same layout, and its
+  fast-attack sign-off found no whole-library netlist, which `make signoff-eco` now builds
+  first (`c342be9`); run 053, `make signoff-eco` of `c342be9` in run 051's clone, is under
+  way.
 - Density rules and metal fill: not run and not drawn on either revision.
 - The kit's extra DRC rules were not run on release 1.3's fast-attack layout; the base's
   passed them (run 052), as did both of release 1.2's (runs 045 and 046).
@@ -157,7 +161,7 @@ fallback's layout lost `u_regfile.u_status_sync.capture[26]`, so chain 16 ends a
 | 1.0 | `72d23ed` | run 025: clean clone, 214 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base; fast attack as a placement ECO on the base's routed database (285 cells added, 52 removed) | the kit's extra DRC rules on the base's release layout; density and fill |
 | 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | density and fill |
 | 1.2 | `4169c91` | run 044: clean clone, 85 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed | base at 103.46 mW with inferred clock gates, a tree sized for its sinks, 602 spares on named clock nets; fast attack in metal only on those spares at 103.48 mW; committed views | density and fill |
-| 1.3 (not yet released) | `827e725` | run 049 of `3cf5f8e`: clean clone, 198 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF FAIL on equiv alone, every own check passed; run 051 of `827e725` under way | release 1.2 with five RTL faults mended in a new run of the base (resets carried through synchronizers, the first load after a core reset, frame starts at the idle boundary, the frame after a cut-short overrun frame, a scene cut on a geometry change), at 102.44 mW; fast attack in metal only on its spares at 102.45 mW | density and fill; the kit's extra DRC rules on the fast attack |
+| 1.3 (not yet released) | `c342be9` | run 049 of `3cf5f8e`: clean clone, 198 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF FAIL on equiv alone, every own check passed; run 051 of `827e725`: base SIGNOFF PASS (31 passed), fast attack stopped on a missing netlist; run 053 of `c342be9` under way | release 1.2 with five RTL faults mended in a new run of the base (resets carried through synchronizers, the first load after a core reset, frame starts at the idle boundary, the frame after a cut-short overrun frame, a scene cut on a geometry change), at 102.44 mW; fast attack in metal only on its spares at 102.45 mW | density and fill; the kit's extra DRC rules on the fast attack |
 
 Each release is named by its commit; the repository holds no release tags. The rows of
 releases 1.0 to 1.2 are as they were released; release 1.1 stays buildable from its
