@@ -15,20 +15,28 @@ fast-attack revision is a change of the metal and via layers alone.
 ## Status
 
 Every figure in this README comes from release 1.3's runs unless a row names another: run
-049, the clean `make signoff` of commit `3cf5f8e`, and CI on commit `827e725`; run 048, the own checks,
-mutants, coverage and recorded figures of those layouts; and run 047, the tests of the
-RTL's five mends on release 1.2's RTL. Later commits change the README and run records
-only.
+051, the clean `make signoff` of commit `827e725`, which signed off the base, and CI on the
+same commit; run 053, `make signoff-eco` of commit `c342be9` in run 051's clone, which
+signed off the fast attack; run 049, the clean `make signoff` of `3cf5f8e`, whose layouts
+are the same; run 048, the own checks, mutants, coverage and recorded figures of those
+layouts; and run 047, the tests of the RTL's five mends on release 1.2's RTL. Later
+commits change the README and run records only.
 
 Closed:
 
-- Base 1.3 signed off by the clean `make signoff` of commit `827e725` (run 051, SIGNOFF
-  PASS, 31 checks passed, every own check passed), on the same layout as run 049 below.
-- Base 1.3, release run of commit `3cf5f8e` (run 049): one `make signoff` from a clean
-  clone, with `build/` empty and the lock beside the clone, built both revisions from the
-  RTL to GDS and views, ran `signoff run --release` on each and every own check on each
-  layout, in 198 minutes. The base ended in SIGNOFF PASS (31 checks passed), the record and
-  the committed views compared, and every own check of both revisions passed.
+- Release 1.3, commit `c342be9`, signed off in both revisions. The base: one `make
+  signoff` from a clean clone of `827e725`, with `build/` empty and the lock beside the
+  clone, built both revisions from the RTL to GDS and views and ended the base in SIGNOFF
+  PASS (31 checks passed; run 051), the record and the committed views compared, and every
+  own check of the base passed; after it, `c342be9` changes only the fast attack's
+  sign-off target, the README and run records. The fast attack: `make signoff-eco` of `c342be9` in that clone,
+  on the same layouts, ended in SIGNOFF PASS (32 checks passed) and every own check of
+  the fast attack passed, in 84 minutes (run 053). The whole run of `3cf5f8e` (run 049)
+  had signed off the base on the same layout and failed the fast attack's equivalence check
+  alone, on one lane product bit left undecided against the ECO RTL synthesized onto the
+  spare types; the check now reads the ECO RTL synthesized onto the whole library, and the
+  patch still comes from the spare types (`efce894`). Run 051's fast-attack sign-off then
+  found no such netlist, which `make signoff-eco` now builds first (`c342be9`).
 - Five faults of release 1.2's RTL mended, each with a test in the testbench that fails
   on release 1.2's RTL and passes on release 1.3's (run 047): the register file held after
   both resets when the ring was released after the core (`reset_late_ring`), a frame lost
@@ -55,23 +63,19 @@ Closed:
 - The recorded sign-off figures of both revisions, renewed by `--record` runs of the
   checks that give them on release 1.3's layouts (run 048), and the fast attack's
   synthesized cells from its whole-library synthesis (95,451, commit `827e725`).
-- CI on commit `827e725`: 26 passed, 0 failed, in 24 minutes, beside the release run.
+- CI on commit `827e725`: 26 passed, 0 failed, in 24 minutes, beside the release run;
+  `c342be9` changes nothing that CI runs.
 - The base's RTL is frozen at commit `c9e5499`.
 
 Open (details under Open items):
 
-- Release 1.3 is not yet signed off in both revisions. Run 049 failed the fast attack's
-  equivalence check alone, on one lane product bit left undecided against the ECO RTL
-  synthesized onto the spare types; the check now reads the ECO RTL synthesized onto the
-  whole library, and the patch still comes from the spare types (`efce894`), so the layout
-  does not change. That check passed on run 049's fast-attack layout in 115 s. Run 051, the
-  clean `make signoff` of `827e725`, signed off the base again on the same layout, and its
-  fast-attack sign-off found no whole-library netlist, which `make signoff-eco` now builds
-  first (`c342be9`); run 053, `make signoff-eco` of `c342be9` in run 051's clone, is under
-  way.
+- Release 1.3 was not built and signed off in one `make signoff` from a clean clone of
+  its commit: the base's clean run was of `827e725`, and the fast attack's sign-off of
+  `c342be9` ran in that run's clone, on its layouts (runs 051 and 053).
 - Density rules and metal fill: not run and not drawn on either revision.
-- The kit's extra DRC rules were not run on release 1.3's fast-attack layout; the base's
-  passed them (run 052), as did both of release 1.2's (runs 045 and 046).
+- The kit's extra DRC rules were not run to their end on release 1.3's fast-attack layout
+  (started and stopped in run 051); the base's passed them (run 052), as did both of
+  release 1.2's (runs 045 and 046).
 - The register enables for the map engine's idle passes (run 040), which would save about
   10 mW more, are not in the release; their mutant survivors need better tests first.
 - Four mutants survive in both revisions.
@@ -86,8 +90,9 @@ Open (details under Open items):
 
 ## Base revision
 
-Every figure comes from run 049, the clean `make signoff` of commit `3cf5f8e` (release
-1.3), unless the row names another run; run 048 judged the same layout.
+Every figure comes from run 051, the clean `make signoff` of commit `827e725`, which signed
+off release 1.3's base, unless the row names another run; runs 048 and 049 judged the same
+layout.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -121,7 +126,7 @@ level in its "Clock tree".
 
 The fast-attack revision is base 1.3 with the ECO made in metal on the base's spares: the
 same cells in the same places, with only metal and via layers changed. Every figure below
-comes from run 049, the ECO layout that the same `make signoff` of commit `3cf5f8e` built
+comes from run 053, the sign-off of the ECO layout that run 051's `make signoff` built
 on the base layout above, unless the row names another run.
 
 | Target | Specification | Measured |
@@ -134,13 +139,13 @@ on the base layout above, unless the row names another run.
 | Power at sign-off | at most 108 mW | 102.45 mW |
 | Clock slew | at most 150 ps, typical corner | 101.3 ps |
 | Clock insertion delay | at most 3.0 ns, slow corner | 1.922 ns worst of 14,933 clock pins, the base's (own check) |
-| Idle standard-cell power | at most 15% of full load | 1.74% with no input, 2.01% with display off (95.68 mW full load, typical corner, own power check) |
+| Idle standard-cell power | at most 15% of full load | 1.74% with no input, 2.01% with display off (95.68 mW full load, typical corner, own power check, run 053) |
 | Static IR drop | at most 3% per rail | 0.07% |
 | Floorplan and scan targets | as in the base | 0 failed; scan shift through 17 chains and 14,903 flops, the 37 used spare flops among them |
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
-| Equivalence with the ECO RTL | proved | sign-off's rtl passes; equiv failed in run 049 against the spare-type synthesis and passed against the whole-library synthesis (run 049's layout, `efce894`); own check EQUIVALENT, with each used spare flop named after the register that it holds; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules not run on this layout |
+| Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT, with each used spare flop named after the register that it holds; the patch proves each net it takes from the base and each end it reaches |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules not run to their end on this layout (run 051) |
 
 The spares that the ECO took (red) and those left (green), between the SRAMs (blue), on the
 fast-attack layout, from `make eco-picture`:
@@ -161,23 +166,24 @@ fallback's layout lost `u_regfile.u_status_sync.capture[26]`, so chain 16 ends a
 | 1.0 | `72d23ed` | run 025: clean clone, 214 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base; fast attack as a placement ECO on the base's routed database (285 cells added, 52 removed) | the kit's extra DRC rules on the base's release layout; density and fill |
 | 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | density and fill |
 | 1.2 | `4169c91` | run 044: clean clone, 85 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed | base at 103.46 mW with inferred clock gates, a tree sized for its sinks, 602 spares on named clock nets; fast attack in metal only on those spares at 103.48 mW; committed views | density and fill |
-| 1.3 (not yet released) | `c342be9` | run 049 of `3cf5f8e`: clean clone, 198 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF FAIL on equiv alone, every own check passed; run 051 of `827e725`: base SIGNOFF PASS (31 passed), fast attack stopped on a missing netlist; run 053 of `c342be9` under way | release 1.2 with five RTL faults mended in a new run of the base (resets carried through synchronizers, the first load after a core reset, frame starts at the idle boundary, the frame after a cut-short overrun frame, a scene cut on a geometry change), at 102.44 mW; fast attack in metal only on its spares at 102.45 mW | density and fill; the kit's extra DRC rules on the fast attack |
+| 1.3 | `c342be9` | run 051 of `827e725`: clean clone, base SIGNOFF PASS (31 passed), every own check of the base passed; run 053: `make signoff-eco` of `c342be9` in that clone, 84 minutes, fast attack SIGNOFF PASS (32 passed), every own check passed | release 1.2 with five RTL faults mended in a new run of the base (resets carried through synchronizers, the first load after a core reset, frame starts at the idle boundary, the frame after a cut-short overrun frame, a scene cut on a geometry change), at 102.44 mW; fast attack in metal only on its spares at 102.45 mW | density and fill; the kit's extra DRC rules on the fast attack |
 
-Each release is named by its commit; the repository holds no release tags. The rows of
+Each release is named by its commit; the repository holds no release tags. Release 1.3's
+base was signed off at `827e725`, whose base inputs `c342be9` leaves as they are. The rows of
 releases 1.0 to 1.2 are as they were released; release 1.1 stays buildable from its
 commit and was signed off against the limits of its commit, before the power goal (its
 base rebuilt from that commit in run 043 has the same final DEF). The two sign-offs run
 one after the other: one held up to 21.4 GB of the machine's 47 GB in run 025, so two side
 by side would leave too little margin.
 
-Release 1.3's layouts, from run 049:
+Release 1.3's layouts, from run 051 (the fast attack's signed off in run 053):
 
 | Revision | File | SHA-256 |
 |---|---|---|
-| Base | `build/lde/final.gds` | `229b7f629172e64fe1c698ec9ca37d7fad94427e71002a5540c81988ba95cd3d` |
+| Base | `build/lde/final.gds` | `2bc7f3cdf074a84f6a6962b983f3666486d7c49c313b96a6e1e7908c17feff26` |
 | Base | `build/lde/views/lde.v` (netlist) | `ef421c54593a8fa85c28894b7a3383b0db4e2fb15d6c9212695bf185f3f633d7` |
 | Base | `build/lde/final.def` | `1fe45fc6d8f2a31375c9856b1a1ada22487572155d77f5a4a3c193a6078ede8e` |
-| Fast attack | `build/eco/final.gds` | `ccd468e3cb48258ffd869137ce1e470d1215504ad7c81a1548a3657c2c06a169` |
+| Fast attack | `build/eco/final.gds` | `793f16af663ef9ab3dde5612cf626efbf69762ad11d9d3ef99e7ea5304fafcf7` |
 | Fast attack | `build/eco/views/lde.v` (netlist) | `e8e661eb4bd18ba121d8da987128f7d3cfcff3f306d23f76a7cc872c0740634c` |
 | Fast attack | `build/eco/final.def` | `714791484ccae525b5876e0cd79ae1fa74389b2accbd84a0044f17689fc30e45` |
 
@@ -197,8 +203,9 @@ DEFs are release 1.3's. The integration notes in `doc/` give the power of each r
 - Density rules were not run on either revision and no metal fill is drawn; the chip's
   fill and density check are expected to cover the block (integration notes).
 - The kit's extra DRC rules (`signoff/lde_extra_rules.toml`, `signoff/lde_eco_extra_rules.toml`)
-  found nothing on base 1.3's layout (run 052, 3 hours 43 minutes beside other runs) and
-  were not run on release 1.3's fast-attack layout; on release 1.2's they found nothing
+  found nothing on base 1.3's layout (run 052, 3 hours 43 minutes beside other runs); on
+  release 1.3's fast-attack layout they were started and stopped unfinished after an hour,
+  to leave the machine to its sign-off (run 051); on release 1.2's they found nothing
   on both (runs 045 and 046), each taking about 90 minutes alone on the machine.
 - The register enables for the map engine's idle passes, the SRAM read-data flops and
   pooling (run 040, commit `4b1599b`) were taken back out (commit `c845066`): they saved
@@ -234,8 +241,8 @@ DEFs are release 1.3's. The integration notes in `doc/` give the power of each r
   14 clocks after that clock, with stalls off, and a load in the middle of the ECO's
   filter pass is not exercised.
 - The sign-off's `rtl` check leaves part of each revision's compare points to 20,000
-  random cycles (1,533 of 48,494 for the base, 1,538 of 48,605 for the fast attack, run
-  049); the own equivalence check proves the whole netlist
+  random cycles (1,533 of 48,494 for the base, run 051; 1,538 of 48,605 for the fast
+  attack, run 053); the own equivalence check proves the whole netlist
   of each.
 - The spare pools hold no XOR2, XNOR2 or MUX2, since the fast-attack change synthesized
   onto the spare types used none; a later change that needs them must build them from
