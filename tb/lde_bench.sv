@@ -2631,20 +2631,20 @@ module lde_bench #(
   endtask
 
   // gaps are clocks from the previous frame's last valid clock to the frame start, the first one long enough for idle
-  task automatic edge_lead(input int width, input int height, input int gaps [$]);
+  task automatic edge_warmup(input int width, input int height, input int gaps [$]);
     foreach (gaps[i]) begin
       push_invalid(gaps[i] - 1);
       push_level_frame(width, height);
     end
   endtask
 
-  // a round without a frame start after the lead gives the clock at which idle is declared
+  // a round without a frame start after the warm-up frames gives the clock at which idle is declared
   task automatic edge_calibrate(input int width, input int height, input int gaps [$], input int kinds [$],
                                 input int period, output int idle_offset, input string what);
     logic [7:0] status;
     int frame_clocks;
     frame_clocks = 32 * width / LANES * height;
-    edge_lead(width, height, gaps);
+    edge_warmup(width, height, gaps);
     push_invalid(period + 1200);
     while (rx_queue.size() > 400)
       core_tick();
@@ -2664,7 +2664,7 @@ module lde_bench #(
     level_round_check(kinds, frame_clocks, what);
   endtask
 
-  // a test frame after the lead at every gap from first to last, judged against the clock at which idle is declared
+  // a test frame after the warm-up frames at every gap from first to last, judged against the clock at which idle is declared
   task automatic edge_sweep(input int width, input int height, input int gaps [$], input int kinds [$],
                             input int first, input int last, input int idle_offset, input int pass_end,
                             input string what);
@@ -2682,7 +2682,7 @@ module lde_bench #(
         kind = 3;
       allowed = kinds;
       allowed.push_back(kind);
-      edge_lead(width, height, gaps);
+      edge_warmup(width, height, gaps);
       push_invalid(gap - 1);
       push_level_frame(width, height);
       rx_drain();
