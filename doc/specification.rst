@@ -316,18 +316,19 @@ Idle
 The block goes idle when no valid input has been seen for one frame period, or when the
 display-off shadow is set. The frame period is the number of clocks from the start of the
 last complete frame to the next frame start, or 2**22 clocks before such a frame has been
-seen since the core reset or the last idle. A frame cut short is not measured. The period
-ends in the first clock in which it has passed with no valid input in that clock or the
-one before. From there the block takes no pixels except a frame start, ends a frame in
-progress, and lets the lane pipelines drain and the passes end. Idle is declared 16 clocks
-after the first clock in which both have finished. From that clock ``STATUS`` bit 0 is set
-(once it has crossed to the ring), ``mv_ready`` is low and the next frame is a safe frame,
-and the datapath's root clock gate closes one clock later with every SRAM deselected. A
-frame start in any clock before idle is declared is taken as usual, since valid input ends
-the drain. Idle discards the vector field in progress and any field not yet used. While
-display off is set no frame is taken, including the frame start at which an update loads
-it. The idle controller, the input valid sampler, the update handshake with the control
-shadows and the ring node keep running.
+seen since the core reset or the last idle. A frame cut short is not measured. With the
+last valid input in clock L and the frame period P, the period ends in clock L + P + 2.
+From there the block takes no pixels except a frame start, ends a frame in progress, and
+lets the lane pipelines drain and the passes end. Idle is declared 16 clocks after the
+first clock after the period's end in which both have finished (in clock L + P + 19 when
+they had finished before). From that clock ``STATUS`` bit 0 is set (once it has crossed
+to the ring), ``mv_ready`` is low and the next frame is a safe frame, and the datapath's
+root clock gate closes one clock later with every SRAM deselected. A frame start in any
+clock before idle is declared is taken as usual, since valid input ends the drain. Idle
+discards the vector field in progress and any field not yet used. While display off is
+set no frame is taken, including the frame start at which an update loads it. The idle
+controller, the input valid sampler, the update handshake with the control shadows and
+the ring node keep running.
 
 The gate opens when valid input returns with display off clear, or when display off is
 cleared by an update. Processing resumes at the next input frame start, which is a safe

@@ -20,9 +20,10 @@ same commit; run 053, `make signoff-eco` of commit `c342be9` in run 051's clone,
 signed off the fast attack; run 049, the clean `make signoff` of `3cf5f8e`, whose layouts
 are the same; run 048, the own checks, mutants, coverage and recorded figures of those
 layouts; and run 047, the tests of the RTL's five mends on release 1.2's RTL. Later
-commits change the README and run records, and rename one bench task and two of its
-comments without a change of behaviour (`signoff run --only lock,design,bench` passed on
-it, 16 of 16 items, run 054).
+commits change the README and run records, rename one bench task and two of its comments
+without a change of behaviour (`signoff run --only lock,design,bench` passed on it, 16 of
+16 items, run 054), and give the clock in which idle is declared in the specification's
+"Idle".
 
 Closed:
 
