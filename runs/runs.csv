@@ -54,3 +54,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 051,827e725,signoff,0.095,0,0.060,,0,1856500,,"release run of commit 827e725 (clean clone): base SIGNOFF PASS (31 passed), same DEF and figures as run 049, every own check passed; the fast attack's sign-off found no build/eco/synth.v (size, equiv) and was stopped; make signoff-eco mended in c342be9"
 053,c342be9,signoff,0.095,0,0.060,,0,1856500,,"make signoff-eco of c342be9 in run 051's clone (84 minutes): fast attack SIGNOFF PASS (32 passed) on run 051's layout, equiv against the whole-library netlist, every own check passed; with run 051's base, release 1.3"
 054,bd22fe9,bench,,,,,,,,"signoff run --only lock,design,bench after a bench task and two comments were renamed (warm-up frames): PASS bench 16 of 16 items in 130 s, 4000 front pixels per 1000 valid clocks, latency 20"
+055,efcb29f,signoff,0.095,0,0.060,,0,1856500,,"clean make signoff of efcb29f (212 minutes, beside run 056): base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed; same DEFs and netlists as runs 051 and 053; release 1.3.1"
+056,c342be9,drc,,,,,0,,,"the kit's extra DRC rules on release 1.3's fast-attack layout (run 051's clone), beside run 055: 862 rules, 0 markers; PASS drc in 14341 s"

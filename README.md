@@ -14,19 +14,29 @@ fast-attack revision is a change of the metal and via layers alone.
 
 ## Status
 
-Every figure in this README comes from release 1.3's runs unless a row names another: run
-051, the clean `make signoff` of commit `827e725`, which signed off the base, and CI on the
-same commit; run 053, `make signoff-eco` of commit `c342be9` in run 051's clone, which
-signed off the fast attack; run 049, the clean `make signoff` of `3cf5f8e`, whose layouts
-are the same; run 048, the own checks, mutants, coverage and recorded figures of those
-layouts; and run 047, the tests of the RTL's five mends on release 1.2's RTL. Later
+The release is 1.3.1, commit `efcb29f`, built and signed off in both revisions by one
+clean `make signoff` of that commit (run 055), whose figures, final DEFs and netlists are
+the same to the last digit as those of release 1.3's runs. Every figure in this README
+comes from those runs unless a row names another: run 051, the clean `make signoff` of
+commit `827e725`, which signed off the base, and CI on the same commit; run 053, `make
+signoff-eco` of commit `c342be9` in run 051's clone, which signed off the fast attack;
+run 049, the clean `make signoff` of `3cf5f8e`, whose layouts are the same; run 048, the
+own checks, mutants, coverage and recorded figures of those layouts; and run 047, the
+tests of the RTL's five mends on release 1.2's RTL. Between `c342be9` and `efcb29f`,
 commits change the README and run records, rename one bench task and two of its comments
 without a change of behaviour (`signoff run --only lock,design,bench` passed on it, 16 of
 16 items, run 054), and give the clock in which idle is declared in the specification's
-"Idle".
+"Idle". Later commits change the README and run records only. CI was last run on
+`a828c05`, not on `efcb29f`, whose change CI does not read.
 
 Closed:
 
+- Release 1.3.1, commit `efcb29f`, built and signed off in one `make signoff` from a clean
+  clone with `build/` empty and the lock beside it (run 055, 212 minutes): base SIGNOFF
+  PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check of both passed.
+  Its RTL, flow and layouts are release 1.3's, with the same final DEFs and netlists.
+- The kit's extra DRC rules: 0 markers on release 1.3's base layout (run 052) and on its
+  fast-attack layout (run 056), whose DEFs are release 1.3.1's.
 - Release 1.3, commit `c342be9`, signed off in both revisions. The base: one `make
   signoff` from a clean clone of `827e725`, with `build/` empty and the lock beside the
   clone, built both revisions from the RTL to GDS and views and ended the base in SIGNOFF
@@ -72,13 +82,7 @@ Closed:
 
 Open (details under Open items):
 
-- Release 1.3 was not built and signed off in one `make signoff` from a clean clone of
-  its commit: the base's clean run was of `827e725`, and the fast attack's sign-off of
-  `c342be9` ran in that run's clone, on its layouts (runs 051 and 053).
 - Density rules and metal fill: not run and not drawn on either revision.
-- The kit's extra DRC rules were not run to their end on release 1.3's fast-attack layout
-  (started and stopped in run 051); the base's passed them (run 052), as did both of
-  release 1.2's (runs 045 and 046).
 - The register enables for the map engine's idle passes (run 040), which would save about
   10 mW more, are not in the release; their mutant survivors need better tests first.
 - Four mutants survive in both revisions.
@@ -148,7 +152,7 @@ on the base layout above, unless the row names another run.
 | Front pixels per 1,000 valid input clocks, latency | as the base | 4,000; 20 clocks; the bench with the ECO tests passes, on the RTL and on the final netlist |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 86.7% and 100% |
 | Equivalence with the ECO RTL | proved | sign-off's equiv and rtl pass; own check EQUIVALENT, with each used spare flop named after the register that it holds; the patch proves each net it takes from the base and each end it reaches |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules not run to their end on this layout (run 051) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 (main rule deck); the kit's extra rules: 0 (run 056, on this layout) |
 
 The spares that the ECO took (red) and those left (green), between the SRAMs (blue), on the
 fast-attack layout, from `make eco-picture`:
@@ -170,6 +174,7 @@ fallback's layout lost `u_regfile.u_status_sync.capture[26]`, so chain 16 ends a
 | 1.1 | `245c49e` | run 033: clean clone, 112 minutes, base SIGNOFF PASS (30 passed), fast attack SIGNOFF PASS (31 passed), every own check passed | base with 575 spare cells; fast attack in metal only on those spares (0 cells added, moved, removed or resized) | density and fill |
 | 1.2 | `4169c91` | run 044: clean clone, 85 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed | base at 103.46 mW with inferred clock gates, a tree sized for its sinks, 602 spares on named clock nets; fast attack in metal only on those spares at 103.48 mW; committed views | density and fill |
 | 1.3 | `c342be9` | run 051 of `827e725`: clean clone, base SIGNOFF PASS (31 passed), every own check of the base passed; run 053: `make signoff-eco` of `c342be9` in that clone, 84 minutes, fast attack SIGNOFF PASS (32 passed), every own check passed | release 1.2 with five RTL faults mended in a new run of the base (resets carried through synchronizers, the first load after a core reset, frame starts at the idle boundary, the frame after a cut-short overrun frame, a scene cut on a geometry change), at 102.44 mW; fast attack in metal only on its spares at 102.45 mW | density and fill; the kit's extra DRC rules on the fast attack |
+| 1.3.1 | `efcb29f` | run 055: clean clone, 212 minutes, base SIGNOFF PASS (31 passed), fast attack SIGNOFF PASS (32 passed), every own check passed | release 1.3's RTL, flow and layouts (same final DEFs and netlists), with the specification's idle clock stated; the kit's extra DRC rules clean on both layouts (runs 052 and 056) | density and fill |
 
 Each release is named by its commit; the repository holds no release tags. Release 1.3's
 base was signed off at `827e725`, whose base inputs `c342be9` leaves as they are. The rows of
@@ -206,10 +211,10 @@ DEFs are release 1.3's. The integration notes in `doc/` give the power of each r
 - Density rules were not run on either revision and no metal fill is drawn; the chip's
   fill and density check are expected to cover the block (integration notes).
 - The kit's extra DRC rules (`signoff/lde_extra_rules.toml`, `signoff/lde_eco_extra_rules.toml`)
-  found nothing on base 1.3's layout (run 052, 3 hours 43 minutes beside other runs); on
-  release 1.3's fast-attack layout they were started and stopped unfinished after an hour,
-  to leave the machine to its sign-off (run 051); on release 1.2's they found nothing
-  on both (runs 045 and 046), each taking about 90 minutes alone on the machine.
+  found nothing on base 1.3's layout (run 052, 3 hours 43 minutes beside other runs) or
+  on its fast-attack layout (run 056, 3 hours 59 minutes beside run 055); on release
+  1.2's they found nothing on both (runs 045 and 046), each taking about 90 minutes alone
+  on the machine. They are not part of `make signoff`.
 - The register enables for the map engine's idle passes, the SRAM read-data flops and
   pooling (run 040, commit `4b1599b`) were taken back out (commit `c845066`): they saved
   10 mW on the workload and about 11 mW in a 4K frame, with every assertion, the bench and
