@@ -27,7 +27,7 @@ commits change the README and run records, rename one bench task and two of its 
 without a change of behaviour (`signoff run --only lock,design,bench` passed on it, 16 of
 16 items, run 054), and give the clock in which idle is declared in the specification's
 "Idle". Later commits change the README and run records only. CI was last run on
-`a828c05`, not on `efcb29f`, whose change CI does not read.
+`a828c05`, which holds the same files as `efcb29f` but the specification and README.
 
 Closed:
 
@@ -194,6 +194,9 @@ Release 1.3's layouts, from run 051 (the fast attack's signed off in run 053):
 | Fast attack | `build/eco/final.gds` | `793f16af663ef9ab3dde5612cf626efbf69762ad11d9d3ef99e7ea5304fafcf7` |
 | Fast attack | `build/eco/views/lde.v` (netlist) | `e8e661eb4bd18ba121d8da987128f7d3cfcff3f306d23f76a7cc872c0740634c` |
 | Fast attack | `build/eco/final.def` | `714791484ccae525b5876e0cd79ae1fa74389b2accbd84a0044f17689fc30e45` |
+
+Run 055 (release 1.3.1) gave the same DEFs and netlists, and GDS files that differ in
+their writing date: base `26f6e391b5bd994f115bba668f3f1496bb364e3dea9f4f2e3aaf6172aa74a1b7`, fast attack `bd2c4415eea4a7f35a87d6bf008a485d90970a1b9687382c6854c1ff6ae3c0a1`.
 
 The hand-off views of both revisions are built by `make views` and `make eco-views`: GDS,
 netlist, SDC of each mode, abstract LEF, and SPEF and Liberty for the slow, typical and
