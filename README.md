@@ -99,7 +99,9 @@ Open (details under Open items):
 
 Every figure comes from run 051, the clean `make signoff` of commit `827e725`, which signed
 off release 1.3's base, unless the row names another run; runs 048 and 049 judged the same
-layout.
+layout. Run 055, the clean `make signoff` of commit `efcb29f` that signed off release
+1.3.1, rebuilt the same final DEF and netlist and gave every sign-off figure below to the
+last digit.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -134,7 +136,9 @@ level in its "Clock tree".
 The fast-attack revision is base 1.3 with the ECO made in metal on the base's spares: the
 same cells in the same places, with only metal and via layers changed. Every figure below
 comes from run 053, the sign-off of the ECO layout that run 051's `make signoff` built
-on the base layout above, unless the row names another run.
+on the base layout above, unless the row names another run. Run 055 rebuilt the same final
+DEF and netlist from commit `efcb29f` and gave every sign-off figure below to the last
+digit.
 
 | Target | Specification | Measured |
 |---|---|---|
