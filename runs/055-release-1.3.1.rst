@@ -43,7 +43,8 @@ base, 326 s for the fast attack).
      - ``bd2c4415...``
 
 The GDS files differ in their writing date only as far as was compared (see the README's
-open items). The figures are run 051's and 053's to the last digit: power 102.44 mW,
+open items). Every figure of both sign-off reports is run 051's and 053's to the last
+digit but the RTL simulation time (10.5 s and 10.8 s against 9.8 s and 8.8 s): power 102.44 mW,
 setup +0.095 ns, hold +0.060 ns, shift setup +4.118 ns, clock slew 101.2 ps, port skew
 0.107 ns, 95,326 synthesized and 112,291 placed cells, 66.8% utilization, coverage 100%
 and 99.7%, mutants 26 of 30 and 20 of 20. The layout stages took six minutes, against

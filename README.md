@@ -16,7 +16,7 @@ fast-attack revision is a change of the metal and via layers alone.
 
 The release is 1.3.1, commit `efcb29f`, built and signed off in both revisions by one
 clean `make signoff` of that commit (run 055), whose figures, final DEFs and netlists are
-the same to the last digit as those of release 1.3's runs. Every figure in this README
+the same to the last digit as those of release 1.3's runs, but the simulator's run time. Every figure in this README
 comes from those runs unless a row names another: run 051, the clean `make signoff` of
 commit `827e725`, which signed off the base, and CI on the same commit; run 053, `make
 signoff-eco` of commit `c342be9` in run 051's clone, which signed off the fast attack;
